@@ -1,0 +1,80 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each row is a fault shown with a concrete case, the change made to the plan, and the test or run that covers it. DR-11 to DR-13 come from a second review of the revised plan. Bench runs are named by their ``test`` plusarg. Flow runs and scripts that do not exist yet are marked as not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``eq_valid`` is high for one cycle and then low. The stage-1 valid sat behind the gate that ``eq_valid`` opens, so it never cleared, every later valid stuck, the tile repeated its last result and the root gate never closed. At power-up with ``eq_valid`` low the valid never saw a reset edge.
+     - serious
+     - Valid flops on an ungated branch, only data behind gates, and the reset in every gate enable.
+     - ``test=gaps`` (``eq_valid`` high for 20 cycles and low for 50, loop running, model compared every cycle). Testbench assertion that each tile's root-gate enable falls within 6 cycles of ``eq_valid`` falling. Four-state reset simulation with ``eq_valid`` low (not run yet).
+   * - DR-2
+     - With the root gate at the tile's clock pin, clocked about 230 ps early, ``eq_valid`` from the middle of the south edge missed the gate's setup at tile 0 by about 165 ps at the slow corner. Tiles 0 to 3 and 12 to 15 failed.
+     - serious
+     - The input stage has its own gate at the south edge, late in the tree, enabled by ``eq_valid``. The root gate takes the registered valids.
+     - ``test=wake`` (``eq_valid`` raised after 100 idle cycles, first block reaches ``phase_code``). Slow-corner flat timing of the gating checks on the input-stage and root gates of tiles 0, 7, 8 and 15 (not run yet).
+   * - DR-3
+     - ``eq_valid`` falls with the loop running. The gated adder tree keeps the last error and the integrator adds it every cycle, so 16 LSB over 1 us move the phase by about two codes.
+     - serious
+     - The valid travels with the error. On an invalid cycle the integral input and the proportional term are zero and the phase advances by the integrator alone. The lock monitor skips invalid cycles.
+     - ``test=gaps`` (``eq_valid`` stopped for 1,000 cycles mid-run with the loop running, model compared every cycle).
+   * - DR-4
+     - The hold was made by the loop gate alone. Holding, loading the phase with 0x8000_0000 and releasing gave the load strobe no edge, so ``phase_code`` resumed from its old value instead of 512. A compute reset while held did not clear ``phase_code``.
+     - serious
+     - The loop gate enables include the loads and the reset.
+     - ``test=hold_load`` (hold, load both registers, release, ``phase_code`` 512 on the next valid cycle, then a compute reset while held gives 0).
+   * - DR-5
+     - A toggle handshake lost step on a one-domain reset. After a completed write an ``rst_n`` pulse cleared the compute side's toggle and the held write was repeated. A read in flight when ``rst_n`` fell saw the reset toggle as completion and returned stale data with status OK.
+     - serious
+     - Four-phase level handshake. Each side holds its level low in reset and re-arms only after seeing its partner's level low. The fabric side sees the compute reset and ends a caught access with code 3. Held address and data stay while a handshake is open.
+     - ``test=reset_compute`` (both cases with ``rst_n``) and ``test=reset_fabric`` (both with ``cfg_rst_n``), each with an access in the first cycle the link is ready after the reset.
+   * - DR-6
+     - A reset takes effect at the third edge after its pin falls. With ``cfg_req_valid`` high, words accepted at the first edges were erased with no response, and ``phase_code`` kept its old value for two edges after ``rst_n`` fell.
+     - moderate
+     - The specification gives each reset's window in edges of its own clock, drops words accepted before a fabric reset window, keeps the link not ready in either window and ``phase_code`` at 0 in the compute window.
+     - ``test=reset_compute`` and ``test=reset_fabric`` (each pin alone at several offsets within the cycle with traffic, ready and ``phase_code`` checked at every edge).
+   * - DR-7
+     - The top's registers hung off the tree root at about 330 ps while tile registers were at 560 ps. That is 230 ps of skew against the 100 ps limit, about 200 ps of hold to fix on the broadcast into tiles 7 and 8, and 230 ps lost on the spine run from tile 0.
+     - serious
+     - The top's compute registers hang on a seventeenth leaf with a local tree matched to a tile's.
+     - Flat timing through the hierarchy at the slow and fast corners with the latency and skew script, reporting tile 0, tile 7 and the loop registers, and hold on the broadcast at the fast corner (not run yet).
+   * - DR-8
+     - 440 um of LVT-repeated trunk at about 0.9 ps/um is 396 ps, and a tile tree from a north-edge pin to registers 117 um away is about 230 ps, 626 ps against the 595 ps limit.
+     - serious
+     - SLVT trunk buffers, each tile's clock pin at its centre on M6 reached from the spine on M7, and budgets of 360 ps for the top and 170 ps for the tile.
+     - Trunk placed alone and timed to every tile clock pin at the slow corner at the first floorplan, tile clock latency to its south-edge registers, and the flat insertion script after the first full pass (not run yet).
+   * - DR-9
+     - With the top's registers 230 ps ahead of the tiles', the 0 ps minimum input delay on the equalizer bus left about 200 ps of hold on each of 4,097 bits, about 20,000 cells.
+     - moderate
+     - The matched leaf of DR-7 puts the mean at the tile registers, which leaves about one hold buffer a bit, budgeted in the tile area. The 0 ps minimum stays.
+     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs (not run yet).
+   * - DR-10
+     - A 47.5 um tile is 879.6 sites and a 52.5 um pitch is 1,093.75 M5 tracks, so three tile slices in four fall off the top's M5 tracks.
+     - minor
+     - Horizontal sizes and origins in multiples of 0.432 um, vertical sizes in whole rows.
+     - CI floorplan check of tile origins on the site grid and tile pins on the top's tracks, seen to fail once on a shifted tile (not run yet).
+   * - DR-11
+     - The integrator and the phase accumulator used one gate, and the data path had no hold select. Held at phase 0x4000_0000 with ``u`` at 0x0040_0000, a load of the integrator opened the gate for one edge, the phase added ``u`` and ``phase_code`` stepped from 0x100 to 0x101. Loading the phase while valid errors arrived integrated one error in the same way. Loads right after reset, with ``u`` and the error at zero, hid it.
+     - serious
+     - Separate gates for the integrator and the phase accumulator, each enabled by not hold, its own load or the reset, and hold selects in the data path.
+     - ``test=hold_load`` (each register loaded alone while held, with ``u`` and the error non-zero, and the other register checked unchanged).
+   * - DR-12
+     - A write header and its first data word are accepted, then ``rst_n`` alone falls while the user keeps the second data word valid. If a compute reset restarted framing, that word became a header and the next one could be written to any register, such as PHASE_LOAD. The plan also promised an error status, which implied the opposite, and a user waiting for a status could hang.
+     - serious
+     - The decoder keeps its word count through a compute reset, accepts and discards the rest of a caught write after the window and then sends exactly one status word with code 3. Only a fabric reset restarts framing.
+     - ``test=reset_compute`` (header and one data word accepted, ``rst_n`` alone, remaining words held valid, exactly one status word with code 3, registers at reset values, next packet normal).
+   * - DR-13
+     - No minimum compute reset width was given. With an access open, an ``rst_n`` pulse from 0.2 ns to 2.2 ns between ``cfg_clk`` edges at 0 and 2.5 ns reset the compute side, which then held its acknowledge low, but no fabric edge sampled it. Each side waited for the other, and the link stayed blocked until ``cfg_rst_n``.
+     - serious
+     - Every compute reset that a ``clk`` edge samples is stretched to at least 12 ``clk`` edges, and the compute logic and the fabric side's synchronizer both take the stretched reset.
+     - ``test=reset_compute`` (a 2 ns ``rst_n`` pulse between two ``cfg_clk`` edges with an access open, the packet ends with code 3 and the next packet completes).

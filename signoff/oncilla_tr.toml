@@ -1,0 +1,34 @@
+include = "signoff/oncilla_tr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/oncilla_tr/synth.v"
+odb = "build/oncilla_tr/final.odb"
+gds = "build/oncilla_tr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oncilla_tr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oncilla_tr/shift.sdc"]
+
+[[macro]]
+name = "tr_tile"
+lef = "build/tr_tile/views/tr_tile.lef"
+gds = "build/tr_tile/final.gds"
+lib = { slow = "build/tr_tile/views/tr_tile_slow.lib", typical = "build/tr_tile/views/tr_tile_typical.lib", fast = "build/tr_tile/views/tr_tile_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asserted asynchronously from outside and pass a two-flop synchronizer in their own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the floorplan and placement stages"
