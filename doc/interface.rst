@@ -293,8 +293,8 @@ Registers are 32-bit words at word addresses on ``clk``. The map holds 0x000 to 
    * - 0x002
      - COEF
      - RW
-     - 0x0000_E040
-     - [7:0] c1, signed (64), [15:8] c2, signed (-32)
+     - 0x0000_F840
+     - [7:0] c1, signed (64), [15:8] c2, signed (-8)
    * - 0x003
      - THRESHOLD
      - RW

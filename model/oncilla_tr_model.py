@@ -75,7 +75,7 @@ def unsigned32(x):
 @dataclass(frozen=True)
 class Config:
     coef1: int = 64
-    coef2: int = -32
+    coef2: int = -8
     threshold1: int = 6144
     threshold2: int = 14336
     radius0: int = 2048

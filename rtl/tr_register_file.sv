@@ -124,7 +124,7 @@ module tr_register_file (
   always_ff @(posedge register_clock[COEF]) begin
     if (reset) begin
       coef1 <= 8'h40;
-      coef2 <= 8'hE0;
+      coef2 <= 8'hF8;
     end else begin
       coef1 <= access_data[7:0];
       coef2 <= access_data[15:8];
