@@ -2,7 +2,6 @@
   "top": "tr_tile",
   "files": [
     "rtl/tr_clock_gate.sv",
-    "rtl/tr_sync.sv",
     "rtl/tr_tile_detector.sv",
     "rtl/tr_tile.sv"
   ],
@@ -22,6 +21,7 @@
   "bench": {
     "top": "oncilla_tr_tb",
     "files": [
+      "rtl/tr_sync.sv",
       "rtl/tr_reset_compute.sv",
       "rtl/tr_reset_fabric.sv",
       "rtl/tr_broadcast.sv",

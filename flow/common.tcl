@@ -1,0 +1,43 @@
+source flow/platform.tcl
+source flow/$::env(DESIGN)/config.tcl
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+set_thread_count 8
+source $platform_dir/liberty_suppressions.tcl
+
+# LIBRARIES
+proc read_libraries {} {
+  global repair_vts
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach vt $repair_vts {
+      foreach file [liberty_files $corner $vt] { read_liberty -corner $corner $file }
+    }
+  }
+}
+
+# CONSTRAINTS
+# Any warning while the SDC is read, such as a name that matches nothing, stops the run.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $file} message]
+  set output [utl::teeStringEnd]
+  if {$failed} { error $message }
+  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $output line]} {
+    utl::error FLW 1 "$file: $line"
+  }
+}
+
+# The flow times shift and capture together, so the scan enable stays free here
+# and the sign-off modes hold it by case analysis.
+proc read_flow_constraints {} {
+  read_constraints $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc write_stage {name} {
+  global build
+  global_connect
+  write_db $build/$name.odb.tmp
+  file rename -force $build/$name.odb.tmp $build/$name.odb
+}

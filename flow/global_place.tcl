@@ -1,0 +1,23 @@
+source flow/common.tcl
+
+read_db $build/floorplan.odb
+read_libraries
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+# The synthesis buffers are taken out so that the placer and repair can buffer afresh.
+remove_buffers
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS AND PORT BUFFERS
+source flow/scan_stitch.tcl
+buffer_ports
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+write_stage global_place

@@ -1,0 +1,3 @@
+RTL_FILES := $(filter-out rtl/tr_tile%,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/oncilla_tr/func.sdc
+MODE_SDCS := constraints/oncilla_tr/func.sdc constraints/oncilla_tr/shift.sdc

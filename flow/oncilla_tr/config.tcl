@@ -1,0 +1,23 @@
+set design oncilla_tr
+
+# SYNTHESIS
+set clock_period 1000                   ;# ps, ABC delay target
+set synth_vt LVT
+set booth 0
+
+# HARDENED TILES
+# Synthesis reads the tile's Liberty view in place of its RTL, and placement its
+# abstract and its Liberty views at both corners.
+set macros {tr_tile}
+set macro_views build/tr_tile/views
+
+# TIMING
+set repair_vts {LVT SLVT}
+set slvt_limit 0.35
+
+# FLOORPLAN AND ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60

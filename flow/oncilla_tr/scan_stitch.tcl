@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_height [expr {round(1.08 * $dbu)}]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Name of the clock port behind a flop, through any clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      utl::error FLW 121 "no clock port found behind [$inst getName]"
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Flops in strips from north to south, serpentine in x, then back north.
+proc serpentine {flops strip_height downward} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    set strip [expr {$y / $strip_height}]
+    if {$downward} { set strip [expr {-$strip}] }
+    set along [expr {($strip % 2) ? -$x : $x}]
+    lappend keyed [list $strip $along $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# A synchronizer's first stage is followed by its second in the chain, so no chain
+# ends on a first stage or passes its output anywhere else.
+proc keep_synchronizers {order} {
+  set block [ord::get_db_block]
+  set following [dict create]
+  foreach flop $order {
+    if {[regexp {^(.*)stage1_reg$} [$flop getName] -> prefix]} {
+      set second [$block findInst "${prefix}stage2_reg"]
+      if {$second ne "NULL" && $second in $order} { dict set following $flop $second }
+    }
+  }
+  set seconds [dict values $following]
+  set result {}
+  foreach flop $order {
+    if {$flop in $seconds} continue
+    lappend result $flop
+    if {[dict exists $following $flop]} { lappend result [dict get $following $flop] }
+  }
+  return $result
+}
+
+proc output_net {inst pin} {
+  set term [$inst findITerm $pin]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $term connect $net
+  }
+  return $net
+}
+
+# DOMAINS
+# The top's own flops form chains 64 to 66 on clk and chain 67 on cfg_clk, so that no
+# chain mixes the two clocks. Chains 0 to 63 pass straight through to the tiles.
+set compute {}
+set fabric {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [centre $inst] x
+  switch [clock_port $inst] {
+    clk { lappend compute [list $x $inst] }
+    cfg_clk { lappend fabric [list $x $inst] }
+    default { utl::error FLW 122 "[$inst getName] is on neither clk nor cfg_clk" }
+  }
+}
+
+# Compute flops are cut into three chains by x.
+set compute [lmap entry [lsort -integer -index 0 $compute] { lindex $entry 1 }]
+set length [expr {int(ceil([llength $compute] / 3.0))}]
+set chains [dict create]
+for {set part 0} {$part < 3} {incr part} {
+  dict set chains [expr {64 + $part}] [lrange $compute [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+}
+dict set chains 67 [lmap entry $fabric { lindex $entry 1 }]
+
+# STITCHING
+# Each chain runs from its north input down in strips, serpentine within a strip, and
+# back up to its north output. SDFH has only QN, so the shifted data inverts at every flop.
+dict for {chain members} $chains {
+  set half [expr {[llength $members] / 2}]
+  set by_x [lmap entry [lsort -integer -index 0 [lmap flop $members { list [lindex [centre $flop] 0] $flop }]] { lindex $entry 1 }]
+  set order [keep_synchronizers [concat [serpentine [lrange $by_x 0 [expr {$half - 1}]] $strip_height 1] \
+    [serpentine [lrange $by_x $half end] $strip_height 0]]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $order {
+    set serial [$flop findITerm SI]
+    $serial disconnect
+    $serial connect $previous
+    set previous [output_net $flop QN]
+  }
+
+  # The RTL ties the output low. The tie cell is removed with its net.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tied ne "NULL"} {
+    foreach term [$tied getITerms] {
+      set inst [$term getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+  }
+  utl::info FLW 123 "scan chain $chain: [llength $order] flops"
+}

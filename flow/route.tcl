@@ -1,0 +1,34 @@
+source flow/common.tcl
+
+read_db $build/cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# GLOBAL ROUTING
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_report_file $build/reports/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+# DETAILED ROUTING
+detailed_route -output_drc $build/reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/reports/route.antenna.rpt
+write_stage route
+
+# REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+source flow/reports.tcl
+stage_reports route
