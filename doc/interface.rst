@@ -479,7 +479,7 @@ Requests that meet
    * - A write of TRACE_CONTROL while armed or capturing
      - Bit 0 set re-arms from entry 0. Bit 0 clear stops, and the entries already written stay.
    * - A write of COEF, THRESHOLD or RADIUS0 to RADIUS2 with blocks in flight
-     - The order is free. Blocks registered in the tiles from E-2 to E+1 may be computed with any mix of old and new values, and the testbench does not check them. Blocks registered up to E-3 use the old values and blocks from E+2 the new ones. A testbench that keeps ``eq_valid`` low from the edge at which the header is accepted until the status word arrives gets every block computed with one set of values.
+     - The order is free. Blocks registered in the tiles from E-2 to E+2 may be computed with any mix of old and new values, and the testbench does not check them. Blocks registered up to E-3 use the old values and blocks from E+3 the new ones. A testbench that keeps ``eq_valid`` low from the edge at which the header is accepted until the status word arrives gets every block computed with one set of values.
    * - A write of GAIN or CONTROL with blocks in flight
      - The new value applies from E+1 to whichever block is at stage 9 or in the loop then, so the order against the data is free. With ``valid9`` low the gains have no effect.
    * - A write of a read-only register

@@ -14,9 +14,6 @@ module tr_lock_monitor (
   output logic [31:0] windows
 );
 
-  // A window holds at most 2^16 samples of magnitude at most 2^22, so 39 bits never overflow.
-  localparam int SUM_WIDTH = 39;
-
   logic                 sample_valid;
   logic [22:0]          sample;
   logic [22:0]          magnitude;
@@ -24,12 +21,12 @@ module tr_lock_monitor (
 
   logic [15:0]          count;
   logic                 last;        // the next valid sample ends the window
-  logic [SUM_WIDTH-1:0] error_accumulator;
-  logic [SUM_WIDTH-1:0] abs_accumulator;
-  logic [SUM_WIDTH-1:0] error_next;
-  logic [SUM_WIDTH-1:0] abs_next;
-  logic [SUM_WIDTH-1:0] error_total;
-  logic [SUM_WIDTH-1:0] abs_total;
+  logic [31:0]          error_accumulator;
+  logic [31:0]          abs_accumulator;
+  logic [32:0]          error_wide;
+  logic [32:0]          abs_wide;
+  logic [31:0]          error_next;
+  logic [31:0]          abs_next;
 
   // CLOCK GATE
   tr_clock_gate u_gate (
@@ -53,8 +50,13 @@ module tr_lock_monitor (
   end
 
   // WINDOW SUMS
-  assign error_next = error_accumulator + {{(SUM_WIDTH - 23){sample[22]}}, sample};
-  assign abs_next   = abs_accumulator + {{(SUM_WIDTH - 23){1'b0}}, magnitude};
+  // Both sums saturate at every addition, like the integrator.
+  assign error_wide = {error_accumulator[31], error_accumulator} + {{10{sample[22]}}, sample};
+  assign abs_wide   = {1'b0, abs_accumulator} + {10'd0, magnitude};
+
+  assign error_next = (error_wide[32] == error_wide[31]) ? error_wide[31:0] :
+                      error_wide[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+  assign abs_next   = (abs_wide[32:31] == 2'b00) ? abs_wide[31:0] : 32'h7FFF_FFFF;
 
   // A restart drops the sample that would have been added at its edge.
   always_ff @(posedge monitor_clock) begin
@@ -63,8 +65,8 @@ module tr_lock_monitor (
       last              <= 1'b0;
       error_accumulator <= '0;
       abs_accumulator   <= '0;
-      error_total       <= '0;
-      abs_total         <= '0;
+      error_sum         <= 32'd0;
+      abs_sum           <= 32'd0;
       windows           <= 32'd0;
     end else if (restart) begin
       count             <= 16'd0;
@@ -77,8 +79,8 @@ module tr_lock_monitor (
         last              <= (window == 16'd0);
         error_accumulator <= '0;
         abs_accumulator   <= '0;
-        error_total       <= error_next;
-        abs_total         <= abs_next;
+        error_sum         <= error_next;
+        abs_sum           <= abs_next;
         windows           <= windows + 32'd1;
       end else begin
         count             <= count + 16'd1;
@@ -88,11 +90,5 @@ module tr_lock_monitor (
       end
     end
   end
-
-  // SATURATION TO 32 BITS
-  // Applied on the way to the read mux, which is registered, to keep it out of the accumulator loop.
-  assign error_sum = (error_total[SUM_WIDTH-1:31] == '0 || error_total[SUM_WIDTH-1:31] == '1) ? error_total[31:0] :
-                     error_total[SUM_WIDTH-1] ? 32'h8000_0000 : 32'h7FFF_FFFF;
-  assign abs_sum   = (abs_total[SUM_WIDTH-1:31] == '0) ? abs_total[31:0] : 32'h7FFF_FFFF;
 
 endmodule

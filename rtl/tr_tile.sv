@@ -48,10 +48,17 @@ module tr_tile #(
     tile_reset <= reset;
   end
 
-  // Clock the configuration flops only when the broadcast differs from them,
-  // to keep them quiet in idle. This loads exactly what an ungated register would.
-  assign config_enable = ({coef1, coef2, threshold1, threshold2, radius0, radius1, radius2} !=
-                          {coef1_q, coef2_q, threshold1_q, threshold2_q, radius0_q, radius1_q, radius2_q}) | tile_reset;
+  // Clock the configuration flops only after the broadcast differs from them,
+  // to keep them quiet in idle. The compare is registered so that the spine run
+  // does not reach the gate enable; the new value then loads one edge later.
+  logic config_change;
+
+  always_ff @(posedge clk) begin
+    config_change <= {coef1, coef2, threshold1, threshold2, radius0, radius1, radius2} !=
+                     {coef1_q, coef2_q, threshold1_q, threshold2_q, radius0_q, radius1_q, radius2_q};
+  end
+
+  assign config_enable = config_change | tile_reset;
 
   tr_clock_gate u_config_gate (
     .clk        (clk),
