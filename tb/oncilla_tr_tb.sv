@@ -76,6 +76,8 @@ module oncilla_tr_tb;
   endfunction
 
   // CLOCKS
+  // The delays below come from the period at run time, which lint cannot see.
+  /* verilator lint_off ZERODLY */
   real clk_period = 1.0;
 
   initial begin
@@ -135,6 +137,16 @@ module oncilla_tr_tb;
         block[256 * tile + 32 * 2 + 16 * polarization +: 8] = 8'sd64;
         block[256 * tile + 32 * 3 + 16 * polarization +: 8] = -8'sd100;
       end
+    return block;
+  endfunction
+
+  // Every evaluated symbol is (-128, -128) between full-scale neighbours, which gives the largest
+  // error products. The reversed pattern gives the same error with the opposite sign.
+  function automatic logic [4095:0] burst_block(logic reverse);
+    logic [7:0]    pattern [8] = '{8'h80, 8'h7F, 8'h80, 8'h80, 8'h7F, 8'h80, 8'h80, 8'h7F};
+    logic [4095:0] block;
+    for (int index = 0; index < 512; index++)
+      block[8 * index +: 8] = pattern[reverse ? 7 - (index / 4) % 8 : (index / 4) % 8];
     return block;
   endfunction
 
@@ -225,7 +237,7 @@ module oncilla_tr_tb;
   endtask
 
   // STREAM CONTROL
-  typedef enum int {STREAM_IDLE, STREAM_CASE, STREAM_RANDOM, STREAM_PROBE} stream_mode_t;
+  typedef enum int {STREAM_IDLE, STREAM_CASE, STREAM_RANDOM, STREAM_PROBE, STREAM_BURST} stream_mode_t;
 
   stream_mode_t stream_mode = STREAM_IDLE;
   int           stream_on   = 1;        // valid cycles of a burst
@@ -234,6 +246,8 @@ module oncilla_tr_tb;
   int           case_next   = 0;
   longint       case_first_edge = -1;   // edge that registers case row 0
   longint       probe_edge = -1;        // edge that registers the latest probe block
+  int           burst_rise = 0;         // full-scale blocks of each error sign still to send
+  int           burst_fall = 0;
 
   // COMPUTE REFERENCE
   longint     clk_edges = 0;
@@ -266,9 +280,8 @@ module oncilla_tr_tb;
 
   // ACCESS LIST
   logic        access_write   [MAX_ACCESSES];
-  logic [11:0] access_address [MAX_ACCESSES];
+  int          access_address [MAX_ACCESSES];
   logic [31:0] access_data    [MAX_ACCESSES];
-  int          access_packet  [MAX_ACCESSES];
   logic        access_skip    [MAX_ACCESSES];
   logic [31:0] access_result  [MAX_ACCESSES];
   longint      access_edge    [MAX_ACCESSES];   // first compute edge that may perform it
@@ -281,7 +294,7 @@ module oncilla_tr_tb;
       pipe_valid[stage] = 1'b0;
       pipe_err[stage]   = 0;
     end
-    references[0] = reference_reset(references[0]);
+    references[0] = reference_blank();
   end
 
   function automatic real edge_time(longint edge_number);
@@ -437,8 +450,8 @@ module oncilla_tr_tb;
       check_phase_code(observed);
     end
     row = clk_edges - 1 - case_first_edge;
-    if (case_first_edge >= 0 && row >= 0 && row < longint'(case_rows) && observed != case_code[row])
-      fail($sformatf("phase_code at case row %0d is %0d, model expects %0d", row, observed, case_code[row]));
+    if (case_first_edge >= 0 && row >= 0 && row < longint'(case_rows) && observed != case_code[int'(row)])
+      fail($sformatf("phase_code at case row %0d is %0d, model expects %0d", row, observed, case_code[int'(row)]));
     if (latency_watch && observed != latency_code) begin
       latency_measured = int'(clk_edges - 1 - probe_edge + 1);
       latency_watch = 1'b0;
@@ -508,6 +521,16 @@ module oncilla_tr_tb;
         eq_data  <= random_block();
         stream_count = stream_count + 1 >= stream_on + stream_off ? 0 : stream_count + 1;
       end
+      STREAM_BURST: begin
+        eq_valid <= burst_rise + burst_fall > 0;
+        eq_data  <= burst_block(burst_rise == 0);
+        if (burst_rise > 0)
+          burst_rise--;
+        else if (burst_fall > 0)
+          burst_fall--;
+        else
+          stream_mode = STREAM_IDLE;
+      end
       STREAM_PROBE: begin
         eq_valid   <= 1'b1;
         eq_data    <= probe_block();
@@ -537,7 +560,6 @@ module oncilla_tr_tb;
   logic [1:0]  packet_code     [MAX_PACKETS];
   int          packet_first    [MAX_PACKETS];
   int          packet_accesses [MAX_PACKETS];
-  int          packet_words    [MAX_PACKETS];
   int          packet_accepted [MAX_PACKETS];
   int          packet_received [MAX_PACKETS];
   logic        packet_done     [MAX_PACKETS];
@@ -556,6 +578,7 @@ module oncilla_tr_tb;
     int         address;
     int         length;
     int         gap;
+    logic [7:0] ignored;  // header bits [27:20]
   } submission_t;
 
   submission_t submissions     [$];
@@ -578,20 +601,25 @@ module oncilla_tr_tb;
   longint accepted_words = 0;
   longint fabric_windows = 0;
   longint compute_windows_seen = 0;
+  logic   ready_watch = 1'b0;           // a window ended and ready has not been high since
+  int     windows_ended = 0;
+  int     first_ready_words = 0;        // words taken at the first ready edge after a window
 
+  // Oldest read whose data word is still due. A caught read sends no more, so it does not count.
   function automatic void update_read_base();
     read_base = access_count;
     foreach (response_queue[index])
-      if (response_queue[index].index >= 0) begin
+      if (response_queue[index].index >= 0 && !packet_caught[response_queue[index].packet]) begin
         read_base = packet_first[response_queue[index].packet] + response_queue[index].index;
         break;
       end
   endfunction
 
-  function automatic void new_packet(logic [3:0] opcode, int address, int length, int gap, logic [31:0] data [$]);
+  function automatic void new_packet(logic [3:0] opcode, int address, int length, int gap, logic [7:0] ignored,
+                                     logic [31:0] data [$]);
     int  id = packet_count;
     logic mapped = 1'b1;
-    logic [31:0] header = header_word(opcode, length, address);
+    logic [31:0] header = header_word(opcode, length, address, ignored);
 
     if (packet_count == MAX_PACKETS) begin
       fail("bench packet table full");
@@ -618,12 +646,10 @@ module oncilla_tr_tb;
     request_queue.push_back('{data: header, packet: id, index: 0});
     if (opcode == OPCODE_WRITE) begin
       packet_code[id]  = mapped ? CODE_OK : CODE_RANGE;
-      packet_words[id] = 1 + length;
       for (int offset = 0; offset < length; offset++)
         request_queue.push_back('{data: data[offset], packet: id, index: offset + 1});
     end else begin
       packet_code[id]  = opcode == OPCODE_READ ? (mapped ? CODE_OK : CODE_RANGE) : CODE_OPCODE;
-      packet_words[id] = 1;
     end
 
     if (packet_code[id] == CODE_OK) begin
@@ -633,9 +659,8 @@ module oncilla_tr_tb;
           break;
         end
         access_write[access_count]   = opcode == OPCODE_WRITE;
-        access_address[access_count] = 12'(address + offset);
+        access_address[access_count] = address + offset;
         access_data[access_count]    = opcode == OPCODE_WRITE ? data[offset] : '0;
-        access_packet[access_count]  = id;
         access_skip[access_count]    = 1'b0;
         access_count++;
         packet_accesses[id]++;
@@ -778,7 +803,7 @@ module oncilla_tr_tb;
     accepted_words++;
     for (int offset = 0; offset < packet_accesses[id]; offset++)
       if (word.index == 0 || offset == word.index - 1)
-        access_edge[packet_first[id] + offset] = clk_edges + REQUEST_EDGES;
+        access_edge[packet_first[id] + offset] = clk_edges + longint'(REQUEST_EDGES);
     if (packet_code[id] == CODE_OK) begin
       if (packet_opcode[id] == OPCODE_READ && word.index == 0 && packet_first[id] + packet_accesses[id] > access_available)
         access_available = packet_first[id] + packet_accesses[id];
@@ -838,6 +863,7 @@ module oncilla_tr_tb;
         continue;
       packet_caught[id]      = 1'b1;
       packet_caught_edge[id] = cfg_edges;
+      update_read_base();
       for (int offset = 0; offset < packet_accesses[id]; offset++)
         access_skip[packet_first[id] + offset] = 1'b1;
       if (packet_first[id] + packet_accesses[id] > access_available)
@@ -860,7 +886,7 @@ module oncilla_tr_tb;
       if (submission.opcode == OPCODE_WRITE)
         repeat (submission.length)
           data.push_back(submission_data.pop_front());
-      new_packet(submission.opcode, submission.address, submission.length, submission.gap, data);
+      new_packet(submission.opcode, submission.address, submission.length, submission.gap, submission.ignored, data);
     end
     reset_before = !cfg_sync_second;
     seen_before  = seen_second;
@@ -875,6 +901,12 @@ module oncilla_tr_tb;
         fail("cfg_rsp_valid is high inside the fabric reset window");
       if (!reset_before && response_offered && !(cfg_rsp_valid && cfg_rsp_data == response_offered_data))
         fail("response word withdrawn or changed before it was accepted");
+    end
+
+    if (fabric_on && ready_watch && !reset_before && !seen_before && cfg_req_ready) begin
+      if (cfg_req_valid)
+        first_ready_words++;
+      ready_watch = 1'b0;
     end
 
     // Transfers
@@ -899,8 +931,15 @@ module oncilla_tr_tb;
       drop_packets();
       response_offered = 1'b0;
     end
-    if (fabric_on && reset_before && cfg_sync_second)
+    if (fabric_on && reset_before && cfg_sync_second) begin
       close_dropped();
+      windows_ended++;
+      ready_watch = 1'b1;
+    end
+    if (fabric_on && seen_before && !seen_second && cfg_sync_second) begin
+      windows_ended++;
+      ready_watch = 1'b1;
+    end
     if (fabric_on && !seen_before && seen_second) begin
       compute_windows_seen++;
       catch_packets(response_offered);
@@ -938,7 +977,7 @@ module oncilla_tr_tb;
   task automatic send_write(int address, logic [31:0] data [$], output int id, input int gap = 0);
     @(negedge cfg_clk);
     id = packets_submitted++;
-    submissions.push_back('{opcode: OPCODE_WRITE, address: address, length: data.size(), gap: gap});
+    submissions.push_back('{opcode: OPCODE_WRITE, address: address, length: data.size(), gap: gap, ignored: 8'h00});
     foreach (data[index])
       submission_data.push_back(data[index]);
   endtask
@@ -946,13 +985,14 @@ module oncilla_tr_tb;
   task automatic send_read(int address, int length, output int id, input int gap = 0);
     @(negedge cfg_clk);
     id = packets_submitted++;
-    submissions.push_back('{opcode: OPCODE_READ, address: address, length: length, gap: gap});
+    submissions.push_back('{opcode: OPCODE_READ, address: address, length: length, gap: gap, ignored: 8'h00});
   endtask
 
-  task automatic send_other(logic [3:0] opcode, int address, int length, output int id);
+  // A header-only packet, with the ignored header bits given
+  task automatic send_header(logic [3:0] opcode, int address, int length, logic [7:0] ignored, output int id);
     @(negedge cfg_clk);
     id = packets_submitted++;
-    submissions.push_back('{opcode: opcode, address: address, length: length, gap: 0});
+    submissions.push_back('{opcode: opcode, address: address, length: length, gap: 0, ignored: ignored});
   endtask
 
   task automatic wait_packet(int id, real timeout_ns = 10000.0);
@@ -1110,7 +1150,7 @@ module oncilla_tr_tb;
   // Configuration from the case file after a compute reset, the trace armed on the first valid
   // cycle, the stream compared row by row, then the readback registers.
   task automatic run_case(string name, logic mark_load);
-    int id;
+    int first = 0;
     load_case(name);
     if (case_rows == 0)
       return;
@@ -1136,12 +1176,20 @@ module oncilla_tr_tb;
       $display("FIGURE load_end_ns %0d", longint'(last_valid_time));
     end
 
-    foreach (readback_address[index]) begin
-      logic [31:0] value;
-      read_register(int'(readback_address[index]), value);
-      if (value != readback_value[index])
-        fail($sformatf("%s readback: register 0x%03h reads 0x%08h, model expects 0x%08h", name,
-                       readback_address[index], value, readback_value[index]));
+    // Readback, consecutive addresses in one burst
+    while (first < readback_address.size()) begin
+      int length = 1;
+      int id;
+      while (first + length < readback_address.size() &&
+             readback_address[first + length] == readback_address[first] + 12'(length))
+        length++;
+      read_burst(int'(readback_address[first]), length, id);
+      for (int offset = 0; offset < length; offset++)
+        if (access_result[packet_first[id] + offset] != readback_value[first + offset])
+          fail($sformatf("%s readback: register 0x%03h reads 0x%08h, model expects 0x%08h", name,
+                         readback_address[first + offset], access_result[packet_first[id] + offset],
+                         readback_value[first + offset]));
+      first += length;
     end
     note($sformatf("case %s compared over %0d cycles and %0d readback registers", name, case_rows,
                    readback_address.size()));
@@ -1280,29 +1328,35 @@ module oncilla_tr_tb;
     // Unknown opcodes, each followed at once by a read to check the framing
     for (int index = 0; index < 4; index++) begin
       logic [3:0] opcodes [4] = '{4'h0, 4'h3, 4'h7, 4'hF};
-      send_other(opcodes[index], 12'h001 + index, 1 + 37 * index, other);
+      send_header(opcodes[index], 'h001 + index, 1 + 37 * index, 8'h00, other);
       send_read(REG_COEF, 2, id);
       wait_packet(id);
     end
+
+    // Header bits [27:20] are ignored and read back as 0 in the status
+    send_header(OPCODE_READ, REG_COEF, 3, 8'hA5, id);
+    send_header(OPCODE_READ, 'h013, 1, 8'hFF, other);
+    send_header(4'h9, REG_ID, 2, 8'h5A, other);
+    wait_packet(other);
 
     // Addresses outside the map
     words.delete();
     for (int index = 0; index < 19; index++)
       words.push_back(32'h5A5A_0000 + index);
     write_burst(REG_CONTROL, words);
-    write_burst(12'h013, '{32'h1});
-    write_burst(12'h03F, '{32'h1, 32'h2});
-    write_burst(12'h07F, '{32'h1, 32'h2});
+    write_burst('h013, '{32'h1});
+    write_burst('h03F, '{32'h1, 32'h2});
+    write_burst('h07F, '{32'h1, 32'h2});
     words.delete();
     for (int index = 0; index < 256; index++)
       words.push_back(32'hC0DE_0000 + index);
-    write_burst(12'hFF0, words);
-    read_burst(12'h080, 1, id);
+    write_burst('hFF0, words);
+    read_burst('h080, 1, id);
     read_burst(REG_ID, 256, id);
-    read_burst(12'h030, 32, id);
-    read_burst(12'hFFF, 2, id);
+    read_burst('h030, 32, id);
+    read_burst('hFFF, 2, id);
     read_burst(REG_TRACE_STATUS, 1, id);
-    read_burst(12'h07E, 2, id);
+    read_burst('h07E, 2, id);
     read_burst(REG_ID, 19, id);
 
     // Response back-pressure: a queue of packets behind a stalled response link
@@ -1476,6 +1530,37 @@ module oncilla_tr_tb;
       read_burst(REG_ID, 19, follow);
     end
 
+    // A pulse between two edges has no effect
+    send_read(REG_ID, 19, id);
+    wait_cfg(4);
+    pulse_compute_reset(0.3, 0.4);
+    wait_packet(id);
+    if (packet_status[id] != status_word(OPCODE_READ, 19, CODE_OK))
+      fail($sformatf("read across a compute reset pulse that no edge sampled ended with status 0x%08h",
+                     packet_status[id]));
+
+    // A status word on offer when the reset is seen stays and keeps its code
+    response_mode = 2;
+    send_write(REG_INTEG_LOAD, '{32'h0000_0777}, id);
+    while (!cfg_rsp_valid)
+      @(negedge cfg_clk);
+    pulse_compute_reset(0.45, 2.0);
+    wait_compute_live();
+    response_mode = 1;
+    wait_packet(id);
+    if (packet_status[id] != status_word(OPCODE_WRITE, 1, CODE_OK))
+      fail($sformatf("status on offer at a compute reset changed to 0x%08h", packet_status[id]));
+
+    // A write outside the map caught between its data words
+    send_write('h010, '{32'h1, 32'h2, 32'h3, 32'h4, 32'h5}, id, 6);
+    send_read(REG_INTEG_LOAD, 2, follow);
+    while (packet_accepted[id] < 3)
+      @(negedge cfg_clk);
+    pulse_compute_reset(0.75, 1.2);
+    wait_packet(follow);
+    if (packet_status[id] != status_word(OPCODE_WRITE, 5, CODE_ABORT))
+      fail($sformatf("write outside the map caught by the compute reset ended with status 0x%08h", packet_status[id]));
+
     // Hold and a phase load set before a reset, stream still running
     write_register(REG_CONTROL, 32'h1);
     write_register(REG_PHASE_LOAD, 32'h4000_0000);
@@ -1486,6 +1571,8 @@ module oncilla_tr_tb;
     stream_stop();
     wait_link_idle();
     wait_clk(20);
+    if (first_ready_words < 6)
+      fail($sformatf("only %0d words taken at the first ready edge after a compute reset", first_ready_words));
   endtask
 
   // Traffic on both ports while cfg_rst_n alone pulses; the compute side keeps running.
@@ -1555,6 +1642,8 @@ module oncilla_tr_tb;
     end
     stream_stop();
     wait_clk(20);
+    if (first_ready_words < 3)
+      fail($sformatf("only %0d words taken at the first ready edge after a fabric reset", first_ready_words));
   endtask
 
   // Trace and lock monitor on the bench's own stream, read while they run.
@@ -1595,8 +1684,56 @@ module oncilla_tr_tb;
     wait_clk(20);
     read_burst(REG_LOCK_ERROR_SUM, 3, id);
     expect_register(REG_TRACE_STATUS, 32'h0000_4004, "second trace done");
+    expect_register(REG_TRACE_CONTROL, 32'h0000_0003, "TRACE_CONTROL as written");
     read_burst(REG_TRACE, 64, id);
     read_burst(REG_INTEGRATOR, 2, id);
+
+    // Disarm while capturing: the entries written so far stay
+    stream_random(1, 0);
+    write_register(REG_TRACE_CONTROL, 32'h1);
+    wait_clk(5);
+    write_register(REG_TRACE_CONTROL, 32'h0);
+    read_register(REG_TRACE_STATUS, value);
+    read_burst(REG_TRACE, 64, id);
+    if (value[1:0] != 2'b00 || value[14:8] == 0 || value[14:8] == 64)
+      fail($sformatf("TRACE_STATUS 0x%08h after a disarm while capturing", value));
+
+    // Trigger 0 with the stream stopped starts at once and captures invalid cycles
+    stream_stop();
+    wait_clk(20);
+    write_register(REG_TRACE_CONTROL, 32'h1);
+    wait_clk(80);
+    expect_register(REG_TRACE_STATUS, 32'h0000_4004, "trace armed with trigger 0 and the stream stopped");
+    read_burst(REG_TRACE, 64, id);
+
+    // Lock sums past the 32-bit range with the largest errors, first of one sign, then of the
+    // other. The running error sum saturates at every addition, so it ends 600 blocks below the
+    // positive limit.
+    stream_stop();
+    wait_clk(20);
+    write_burst(REG_COEF, '{32'h0000_7F80, 32'h8000_1800, 32'h0000_0000, 32'h0000_2800, 32'h0000_FFFF});
+    write_register(REG_LOCK_WINDOW, 32'd4799);
+    wait_clk(20);
+    @(negedge clk);
+    burst_rise  = 4200;
+    burst_fall  = 600;
+    stream_mode = STREAM_BURST;
+    while (stream_mode == STREAM_BURST)
+      @(negedge clk);
+    wait_clk(20);
+    begin
+      longint rise = block_error(burst_block(1'b0), references[0], 4 * TILES);
+      longint fall = block_error(burst_block(1'b1), references[0], 4 * TILES);
+      longint sum = 0;
+      repeat (4200)
+        sum = saturate(sum + rise, 32);
+      repeat (600)
+        sum = saturate(sum + fall, 32);
+      note($sformatf("full-scale block errors %0d and %0d", rise, fall));
+      expect_register(REG_LOCK_ERROR_SUM, 32'(sum), "lock error sum saturating at every addition");
+      expect_register(REG_LOCK_ABS_SUM, 32'h7FFF_FFFF, "lock magnitude sum saturated");
+    end
+    read_burst(REG_LOCK_ERROR_SUM, 4, id);
   endtask
 
   // MAIN
@@ -1625,8 +1762,8 @@ module oncilla_tr_tb;
     if (response_queue.size() != 0)
       fail($sformatf("%0d responses never arrived", response_queue.size()));
     begin
-      int codes [4] = '{0, 0, 0, 0};
-      int dropped = 0;
+      automatic int codes [4] = '{0, 0, 0, 0};
+      automatic int dropped = 0;
       for (int id = 0; id < packet_count; id++)
         if (packet_done[id])
           codes[packet_status[id][1:0]]++;
@@ -1636,6 +1773,8 @@ module oncilla_tr_tb;
                      clk_edges, packet_count, codes[0], codes[1], codes[2], codes[3], dropped));
       note($sformatf("%0d request words, %0d fabric resets, %0d compute resets seen, at most %0d reference states",
                      accepted_words, fabric_windows, compute_windows_seen, reference_peak));
+      note($sformatf("%0d reset windows ended, %0d with a word taken at the first ready edge", windows_ended,
+                     first_ready_words));
     end
     $display("FIGURE cycles %0d", clk_edges);
     if (errors == 0)

@@ -1,26 +1,26 @@
 package oncilla_tr_tb_pkg;
 
   // REGISTER MAP
-  localparam logic [11:0] REG_ID             = 12'h000;
-  localparam logic [11:0] REG_CONTROL        = 12'h001;
-  localparam logic [11:0] REG_COEF           = 12'h002;
-  localparam logic [11:0] REG_THRESHOLD      = 12'h003;
-  localparam logic [11:0] REG_RADIUS0        = 12'h004;
-  localparam logic [11:0] REG_RADIUS1        = 12'h005;
-  localparam logic [11:0] REG_RADIUS2        = 12'h006;
-  localparam logic [11:0] REG_GAIN           = 12'h007;
-  localparam logic [11:0] REG_INTEG_LOAD     = 12'h008;
-  localparam logic [11:0] REG_PHASE_LOAD     = 12'h009;
-  localparam logic [11:0] REG_LOAD           = 12'h00A;
-  localparam logic [11:0] REG_INTEGRATOR     = 12'h00B;
-  localparam logic [11:0] REG_PHASE          = 12'h00C;
-  localparam logic [11:0] REG_LOCK_WINDOW    = 12'h00D;
-  localparam logic [11:0] REG_LOCK_ERROR_SUM = 12'h00E;
-  localparam logic [11:0] REG_LOCK_ABS_SUM   = 12'h00F;
-  localparam logic [11:0] REG_LOCK_WINDOWS   = 12'h010;
-  localparam logic [11:0] REG_TRACE_CONTROL  = 12'h011;
-  localparam logic [11:0] REG_TRACE_STATUS   = 12'h012;
-  localparam logic [11:0] REG_TRACE          = 12'h040;
+  localparam int REG_ID             = 'h000;
+  localparam int REG_CONTROL        = 'h001;
+  localparam int REG_COEF           = 'h002;
+  localparam int REG_THRESHOLD      = 'h003;
+  localparam int REG_RADIUS0        = 'h004;
+  localparam int REG_RADIUS1        = 'h005;
+  localparam int REG_RADIUS2        = 'h006;
+  localparam int REG_GAIN           = 'h007;
+  localparam int REG_INTEG_LOAD     = 'h008;
+  localparam int REG_PHASE_LOAD     = 'h009;
+  localparam int REG_LOAD           = 'h00A;
+  localparam int REG_INTEGRATOR     = 'h00B;
+  localparam int REG_PHASE          = 'h00C;
+  localparam int REG_LOCK_WINDOW    = 'h00D;
+  localparam int REG_LOCK_ERROR_SUM = 'h00E;
+  localparam int REG_LOCK_ABS_SUM   = 'h00F;
+  localparam int REG_LOCK_WINDOWS   = 'h010;
+  localparam int REG_TRACE_CONTROL  = 'h011;
+  localparam int REG_TRACE_STATUS   = 'h012;
+  localparam int REG_TRACE          = 'h040;
 
   localparam int          TRACE_ENTRIES = 64;
   localparam logic [31:0] ID_VALUE      = 32'h07A1_0001;
@@ -209,6 +209,26 @@ package oncilla_tr_tb_pkg;
     return next;
   endfunction
 
+  // Every field set, so nothing depends on how a simulator starts its variables.
+  function automatic reference_t reference_blank();
+    /*verilator no_inline_task*/
+    reference_t state;
+    state.taken          = 0;
+    state.last_edge      = 0;
+    state.read_performed = '0;
+    state.read_any       = '0;
+    state.trace_known    = '0;
+    for (int entry = 0; entry < TRACE_ENTRIES; entry++)
+      state.trace[entry] = '0;
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      state.read_choices[slot] = 0;
+      state.read_edge[slot]    = 0;
+      for (int choice = 0; choice < READ_CHOICES; choice++)
+        state.read_value[slot][choice] = '0;
+    end
+    return reference_reset(state);
+  endfunction
+
   // One compute edge from the values seen before it: stage 9 gains, loop, lock monitor, trace.
   function automatic reference_t reference_edge(reference_t state, logic valid8, longint err8,
                                                 logic valid9, longint err9);
@@ -262,7 +282,7 @@ package oncilla_tr_tb_pkg;
   endfunction
 
   // Register value seen by a read performed at an edge, from the state before it.
-  function automatic logic [31:0] reference_read(reference_t state, logic [11:0] address, output logic known);
+  function automatic logic [31:0] reference_read(reference_t state, int address, output logic known);
     /*verilator no_inline_task*/
     known = 1'b1;
     if (address >= REG_TRACE && address < REG_TRACE + TRACE_ENTRIES) begin
@@ -298,7 +318,7 @@ package oncilla_tr_tb_pkg;
   endfunction
 
   // A write performed at an edge, applied over the state after it. Read-only addresses are ignored.
-  function automatic reference_t reference_write(reference_t state, logic [11:0] address, logic [31:0] data);
+  function automatic reference_t reference_write(reference_t state, int address, logic [31:0] data);
     /*verilator no_inline_task*/
     reference_t next = state;
     case (address)
@@ -353,8 +373,8 @@ package oncilla_tr_tb_pkg;
            (address >= int'(REG_TRACE) && address < int'(REG_TRACE) + TRACE_ENTRIES);
   endfunction
 
-  function automatic logic [31:0] header_word(logic [3:0] opcode, int length, int address);
-    return {opcode, 8'h00, 8'(length - 1), 12'(address)};
+  function automatic logic [31:0] header_word(logic [3:0] opcode, int length, int address, logic [7:0] ignored);
+    return {opcode, ignored, 8'(length - 1), 12'(address)};
   endfunction
 
   function automatic logic [31:0] status_word(logic [3:0] opcode, int length, logic [1:0] code);
