@@ -1,0 +1,48 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (SS, 5% derates, 30 ps setup uncertainty) unless the row says otherwise; hold is the worst of the slow and fast corners. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile-r1
+     - tr_tile
+     - route, GDS, sign-off without the function group
+     - -0.1 placed, -16.8 routed (flow), -3.8 (sign-off)
+     - -16.8 routed (flow)
+     - +4.3 (flow), -3.2 (sign-off, FF)
+     - 0
+     - 0
+     - 3,734 um2 of cells, 68.3% of the core
+     - tile-r1.rst
+   * - top-p0
+     - oncilla_tr
+     - placement, on views from the tile's tree database
+     - 0.0
+     - 0.0
+     - -62 before the tree
+     - not routed
+     - not routed
+     - 2,394 um2 of top cells (15,839)
+     - top-p0.rst
+   * - trunk-dr8
+     - oncilla_tr
+     - the compute clock trunk placed alone
+     - insertion 275.2 to 279.7 ps at the tile clock pins
+     - skew 4.5 ps
+     -
+     -
+     -
+     -
+     - top-p0.rst
