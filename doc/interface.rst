@@ -391,7 +391,7 @@ Loop control
 Tile configuration
 ------------------
 
-COEF, THRESHOLD and RADIUS0 to RADIUS2 pass the top's broadcast register at E+1 and the tiles' capture registers at E+2, and are used by the tiles' computations from then on.
+COEF, THRESHOLD and RADIUS0 to RADIUS2 pass the top's broadcast register at E+1, are compared with the tiles' held copies at E+2 and reach the tiles' capture registers at E+3, and are used by the tiles' computations from then on.
 
 Lock monitor
 ------------

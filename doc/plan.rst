@@ -119,11 +119,11 @@ Register      Next value
 
 On a cycle without a valid error the integrator keeps its value and ``prop_r`` is zero, so the phase still advances by the integrator alone. ``prop_r`` of the last valid error still reaches ``u`` on the following cycle, as the rules give. The hold freezes ``integ`` and ``phase`` but not ``prop_r`` and ``u``, so the phase resumes from ``integ + prop_r`` when the hold is released. A load wins over the hold and over the loop update of the same edge, and it affects only its own register.
 
-The hold and the loads act in two places. The data path has the hold and load selects shown above, so the result never depends on a clock gate. The integrator and the phase accumulator also have separate clock gates, with enables ``!hold | load_integ | reset`` and ``!hold | load_phase | reset``. A load of one register therefore never gives the other an edge, and a load or a reset while held still takes effect.
+The hold is made by the clock gates of the integrator and the phase accumulator, which are separate, with enables ``!hold | load_integ | reset`` and ``!hold | load_phase | reset``. The data path holds only the load selects. A load of one register therefore never gives the other an edge, and a load or a reset while held still takes effect. In scan shift the gates pass every edge, which the rules above do not cover and need not.
 
 ``hold``, ``kp``, ``ki`` and the two load strobes come straight from the compute-domain register file. The loads are one-cycle strobes, high in the cycle after the write of the LOAD register is performed, and the loop applies them at the edge that ends that cycle.
 
-The integrator and the phase accumulator each close on themselves in one cycle, with the load and hold selects inside the loop. They set the clock period and are the first users of SLVT cells.
+The integrator and the phase accumulator each close on themselves in one cycle, with the load select and the saturation inside the loop. They set the clock period and are the first users of SLVT cells.
 
 
 Pipeline and latency

@@ -166,13 +166,17 @@ def gaps():
     return Plan("gaps", lines, valid, writes)
 
 
+# Odd coefficients, and radii and thresholds with their low bits set, so that those bits reach
+# the rounding points and the ring decisions. The thresholds sit inside the inner and middle
+# rings, where the power values are densest. The lock window covers every valid block.
 COEFFICIENTS_CONFIG = model.Config(
-    coef1=-100, coef2=14,
-    threshold1=5120, threshold2=15360,
-    radius0=2304, radius1=9984, radius2=0x8100,
-    kp=6, ki=9,
-    lock_window=0x2FF,
+    coef1=-85, coef2=19,
+    threshold1=0x080F, threshold2=0x27F7,
+    radius0=0x08FB, radius1=0x2707, radius2=0x80F5,
+    kp=7, ki=9,
+    lock_window=0x32F,
 )
+COEFFICIENTS_PHASE_LOAD = 0xAAC0_0000
 
 
 def coefficients():
@@ -181,7 +185,13 @@ def coefficients():
         (list(CORNER_LINES), [1] * len(CORNER_LINES)),
         idle_tail(CORNER_LINES[-1]),
     )
-    writes = list(COEFFICIENTS_CONFIG.registers().items())
+    # The loaded phase gives trace entry 0 an odd phase_code with alternating bits.
+    writes = list(COEFFICIENTS_CONFIG.registers().items()) + [
+        (model.CONTROL, 1),
+        (model.PHASE_LOAD, COEFFICIENTS_PHASE_LOAD),
+        (model.LOAD, 2),
+        (model.CONTROL, 0),
+    ]
     return Plan("coefficients", lines, valid, writes)
 
 

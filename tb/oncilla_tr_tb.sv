@@ -1734,6 +1734,28 @@ module oncilla_tr_tb;
       expect_register(REG_LOCK_ABS_SUM, 32'h7FFF_FFFF, "lock magnitude sum saturated");
     end
     read_burst(REG_LOCK_ERROR_SUM, 4, id);
+
+    // Trace of the held loop at a loaded phase, so every entry holds phase_code 0x155
+    write_register(REG_CONTROL, 32'h1);
+    write_register(REG_PHASE_LOAD, 32'h5540_0000);
+    write_register(REG_LOAD, 32'h2);
+    write_register(REG_TRACE_CONTROL, 32'h1);
+    wait_clk(70);
+    expect_register(REG_TRACE_STATUS, 32'h0000_4004, "trace of the held loop done");
+    read_burst(REG_TRACE, 64, id);
+
+    // Compute reset with the trace done and the lock snapshots set, then a capture after it
+    pulse_compute_reset(0.4, 2.0);
+    wait_clk(4);
+    wait_compute_live();
+    expect_register(REG_TRACE_STATUS, 32'h0, "TRACE_STATUS after a compute reset");
+    read_burst(REG_ID, 19, id);
+    write_register(REG_TRACE_CONTROL, 32'h3);
+    stream_random(1, 0);
+    wait_clk(80);
+    stream_stop();
+    expect_register(REG_TRACE_STATUS, 32'h0000_4004, "trace armed after a compute reset");
+    read_burst(REG_TRACE, 64, id);
   endtask
 
   // MAIN
