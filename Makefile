@@ -1,41 +1,63 @@
 DESIGN ?= tr_tile
-BUILD_DIR := build/$(DESIGN)
+BUILD_ROOT ?= build
+BUILD_DIR := $(BUILD_ROOT)/$(DESIGN)
+THREADS ?= 8
+VIEW_STAGE ?= route
 include flow/$(DESIGN)/config.mk
 
-export DESIGN BUILD_DIR RTL_FILES FLOW_SDC
+# HARDENED BLOCKS
+# A level with hardened blocks (MACROS in its config.mk) reads their views and merges
+# their layouts.
+MACRO_VIEWS := $(foreach macro,$(MACROS),$(addprefix $(BUILD_ROOT)/$(macro)/views/$(macro),.lef _slow.lib _typical.lib _fast.lib))
+MACRO_LIBS := $(filter %.lib,$(MACRO_VIEWS))
+MACRO_GDS := $(foreach macro,$(MACROS),$(BUILD_ROOT)/$(macro)/final.gds)
+
+export DESIGN BUILD_DIR RTL_FILES FLOW_SDC THREADS MACRO_VIEWS MACRO_GDS VIEW_STAGE VIEW_SDC
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 YOSYS := yosys
-OPENROAD := openroad -exit -no_init -threads 8
-STAGES := synth floorplan global_place place cts route finish
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STAGES := synth floorplan global_place place cts route finish views
 
-.PHONY: all $(STAGES) ci FORCE
+.PHONY: all $(STAGES) clock_trunk ci ci_flow ci_signoff ci_function ci_early level_checks FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# Views or layouts of a hardened block that are missing are built by the block's own
+# flow. Those that exist are taken as they are.
+$(MACRO_VIEWS) &:
+	$(foreach macro,$(MACROS),$(MAKE) DESIGN=$(macro) views &&) true
+$(MACRO_GDS) &:
+	$(foreach macro,$(MACROS),$(MAKE) DESIGN=$(macro) finish &&) true
 
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes. Its hash file is
 # rewritten only then, and the stage's database depends on that file.
 COMMON := flow/platform.tcl flow/$(DESIGN)/config.tcl
-OPENROAD_COMMON := $(COMMON) flow/common.tcl $(FLOW_SDC)
+OPENROAD_COMMON := $(COMMON) flow/common.tcl $(FLOW_SDC) $(MACRO_LIBS)
+level_scripts = $(wildcard $(addprefix flow/$(DESIGN)/,$(1)))
 
-synth_INPUTS := flow/synth.tcl flow/abc.script $(COMMON) $(RTL_FILES)
-floorplan_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/$(DESIGN)/floorplan.tcl \
+synth_INPUTS := flow/synth.tcl flow/abc.script $(COMMON) $(RTL_FILES) $(filter %_slow.lib,$(MACRO_LIBS))
+floorplan_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+  $(call level_scripts,floorplan.tcl pdn.tcl pins.tcl) $(filter %.lef,$(MACRO_VIEWS)) \
   $(OPENROAD_COMMON) $(BUILD_DIR)/synth.v
-global_place_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl $(OPENROAD_COMMON) \
+global_place_INPUTS := flow/global_place.tcl \
+  $(or $(call level_scripts,scan_stitch.tcl),flow/scan_stitch.tcl) $(OPENROAD_COMMON) \
   $(BUILD_DIR)/floorplan.odb
 place_INPUTS := flow/place.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/global_place.odb
-cts_INPUTS := flow/cts.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/place.odb
+cts_INPUTS := flow/cts.tcl flow/reports.tcl $(call level_scripts,clock_tree.tcl clock_trunk.tcl) \
+  $(OPENROAD_COMMON) $(BUILD_DIR)/place.odb
 route_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/cts.odb
-finish_INPUTS := flow/finish.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/route.odb
+finish_INPUTS := flow/finish.tcl $(OPENROAD_COMMON) $(filter %.lef,$(MACRO_VIEWS)) $(MACRO_GDS) $(BUILD_DIR)/route.odb
+views_INPUTS := flow/views.tcl $(VIEW_SDC) $(COMMON) flow/common.tcl $(BUILD_DIR)/$(VIEW_STAGE).odb
 
 synth_TOOL := $(YOSYS) -V
 OPENROAD_TOOL := openroad -version
 
 define stage_hash
-$(BUILD_DIR)/$(1).hash: FORCE $(filter $(BUILD_DIR)/%,$($(1)_INPUTS))
+$(BUILD_DIR)/$(1).hash: FORCE $(filter $(BUILD_DIR)/% $(MACRO_VIEWS) $(MACRO_GDS),$($(1)_INPUTS))
 	@mkdir -p $(BUILD_DIR)/logs
 	@{ $(or $($(1)_TOOL),$(OPENROAD_TOOL)); sha256sum $($(1)_INPUTS); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -60,9 +82,59 @@ finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
+# The top's clock trunk alone on the floorplan, timed to every tile clock pin.
+clock_trunk: $(BUILD_DIR)/floorplan.odb
+	$(call run,$(OPENROAD) flow/$(DESIGN)/clock_trunk_timing.tcl,clock_trunk)
+
+# VIEWS
+# The abstract and one Liberty view a corner of the routed block (VIEW_STAGE), each
+# corner in a session of its own, since with several corners loaded every view gets
+# the slow clock-to-output.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+
+views: $(VIEW_FILES)
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/views.hash
+	$(call run,VIEW=abstract $(OPENROAD) flow/views.tcl,views_abstract)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.hash
+	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
+
 # CI
-# The flow through global placement, held to constraints that all match and
-# constrain every endpoint, a legal placement and connected supplies.
-ci: $(BUILD_DIR)/global_place.odb
-	$(foreach sdc,$(MODE_SDCS),$(call run,CHECK_SDC=$(sdc) $(OPENROAD) flow/check_sdc.tcl,check_$(notdir $(basename $(sdc))));)
-	$(call run,$(OPENROAD) flow/check_place.tcl,check_place)
+# Every level through the stage that CI takes it to (CI_STAGE in its config.mk), in a
+# build of its own, where a level's hardened blocks come as views of their placed
+# databases. Each level's constraints must all match and constrain every endpoint,
+# and its database must meet the floorplan and scan targets. A placed level must
+# also be legal and have every supply connected.
+CI_ROOT := build/ci
+
+ci:
+	$(MAKE) -j2 ci_function ci_early
+
+ci_flow:
+	$(MAKE) DESIGN=tr_tile BUILD_ROOT=$(CI_ROOT) VIEW_STAGE=global_place level_checks
+	$(MAKE) DESIGN=oncilla_tr BUILD_ROOT=$(CI_ROOT) VIEW_STAGE=global_place level_checks
+
+level_checks: $(BUILD_DIR)/$(CI_STAGE).odb
+	$(foreach sdc,$(MODE_SDCS),$(call run,CHECK_STAGE=$(CI_STAGE) CHECK_SDC=$(sdc) $(OPENROAD) flow/check_sdc.tcl,check_$(notdir $(basename $(sdc))));)
+	$(if $(filter global_place,$(CI_STAGE)),$(call run,$(OPENROAD) flow/check_place.tcl,check_place))
+	CHECK_STAGE=$(CI_STAGE) $(OPENROAD) flow/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|PENDING|NOTE) |^ +chain|passed, | pending$$' $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
+
+# SIGN-OFF
+# The installed signoff command judges the lock, the design description, the bench
+# and its mutants at both levels, and each level's constraints and taps on the
+# database that CI placed (the top against the tile views that CI wrote).
+CI_SIGNOFF := $(CI_ROOT)/signoff
+
+ci_signoff: ci_function ci_early
+
+ci_function:
+	signoff lock
+	signoff run signoff/tr_tile.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tr_tile
+	signoff run signoff/oncilla_tr.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/oncilla_tr
+
+ci_early: ci_flow
+	signoff run signoff/tr_tile.toml --early $(CI_ROOT)/tr_tile/global_place.odb --out $(CI_SIGNOFF)/tr_tile.early
+	signoff run signoff/oncilla_tr.toml -D views=$(CI_ROOT)/tr_tile/views \
+	  --early $(CI_ROOT)/oncilla_tr/floorplan.odb --out $(CI_SIGNOFF)/oncilla_tr.early

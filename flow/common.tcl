@@ -2,7 +2,7 @@ source flow/platform.tcl
 source flow/$::env(DESIGN)/config.tcl
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
-set_thread_count 8
+set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
 # LIBRARIES
@@ -13,7 +13,13 @@ proc read_libraries {} {
     foreach vt $repair_vts {
       foreach file [liberty_files $corner $vt] { read_liberty -corner $corner $file }
     }
+    foreach file [macro_views $corner.lib] { read_liberty -corner $corner $file }
   }
+}
+
+# Views of the hardened blocks that the build's make passes in MACRO_VIEWS.
+proc macro_views {suffix} {
+  return [lsearch -all -inline [regexp -all -inline {\S+} $::env(MACRO_VIEWS)] *$suffix]
 }
 
 # CONSTRAINTS
@@ -29,10 +35,13 @@ proc read_constraints {file} {
 }
 
 # The flow times shift and capture together, so the scan enable stays free here
-# and the sign-off modes hold it by case analysis.
+# and the sign-off modes hold it by case analysis. Setup from the scan enable itself
+# is dropped, because sign-off never times it and its fanout of every scan flop
+# would otherwise be repaired for a 1 ns cycle.
 proc read_flow_constraints {} {
   read_constraints $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc write_stage {name} {

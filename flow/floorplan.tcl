@@ -3,6 +3,7 @@ source flow/common.tcl
 # NETLIST
 read_lef $tech_lef
 foreach vt $repair_vts { read_lef [cell_lef $vt] }
+foreach file [macro_views .lef] { read_lef $file }
 read_libraries
 read_verilog $build/synth.v
 link_design $design

@@ -12,7 +12,12 @@ remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS AND PORT BUFFERS
-source flow/scan_stitch.tcl
+# A level with chains of its own beside its blocks' stitches them itself.
+if {[file exists flow/$design/scan_stitch.tcl]} {
+  source flow/$design/scan_stitch.tcl
+} else {
+  source flow/scan_stitch.tcl
+}
 buffer_ports
 estimate_parasitics -placement
 

@@ -10,14 +10,17 @@ proc stage_reports {stage} {
   report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew input_pin} -digits 1 > $file.paths.txt
 
-  # Worst path of each port group, for the port budgets
-  set interfaces [list \
-    -from {eq_data[*]} -from eq_valid \
-    -from {coef1[*] coef2[*] threshold1[*] threshold2[*] radius0[*] radius1[*] radius2[*] reset} \
-    -from {scan_en scan_in[*]} -to {result[*] result_valid} -to {scan_out[*]}]
+  # Worst path from each input bus and to each output bus, for the port budgets
+  set buses [dict create]
+  foreach port [all_inputs -no_clocks] {
+    dict lappend buses "-from [regsub {\[[0-9]+\]$} [get_full_name $port] {}]" $port
+  }
+  foreach port [all_outputs] {
+    dict lappend buses "-to [regsub {\[[0-9]+\]$} [get_full_name $port] {}]" $port
+  }
   file delete $file.ports.txt
-  foreach {direction ports} $interfaces {
-    report_checks $direction [get_ports $ports] -path_delay max -scenes slow -format end -digits 1 >> $file.ports.txt
+  dict for {bus ports} $buses {
+    report_checks [lindex $bus 0] $ports -path_delay max -scenes slow -format end -digits 1 >> $file.ports.txt
   }
 
   set block [ord::get_db_block]

@@ -14,11 +14,13 @@ global_route -congestion_report_file $build/reports/route.congestion.rpt -verbos
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
-global_route -start_incremental
+# The nets are routed afresh after repair. The incremental router reported congestion
+# on the repaired tile (GRT-0116) where a full pass, at under a quarter of the
+# resources, finds none, and a pass takes seconds.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental
+global_route -congestion_report_file $build/reports/route.congestion_repaired.rpt -verbose
 
 # DETAILED ROUTING
 detailed_route -output_drc $build/reports/route.drc.rpt -droute_end_iter 64 -verbose 1

@@ -21,6 +21,12 @@ foreach file $libraries { lappend liberty_args -liberty $file }
 set dont_use_args {}
 foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 
+# HARDENED BLOCKS
+# Each block's slow Liberty view makes it a black box of known ports.
+foreach file [regexp -all -inline {\S+_slow\.lib} $::env(MACRO_VIEWS)] {
+  read_liberty -lib $file
+}
+
 # ELABORATION
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design

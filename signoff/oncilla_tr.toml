@@ -2,6 +2,9 @@ include = "signoff/oncilla_tr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+views = "build/tr_tile/views"
+
 [files]
 synth = "build/oncilla_tr/synth.v"
 odb = "build/oncilla_tr/final.odb"
@@ -17,9 +20,9 @@ sdc = ["constraints/oncilla_tr/shift.sdc"]
 
 [[macro]]
 name = "tr_tile"
-lef = "build/tr_tile/views/tr_tile.lef"
+lef = "$views/tr_tile.lef"
 gds = "build/tr_tile/final.gds"
-lib = { slow = "build/tr_tile/views/tr_tile_slow.lib", typical = "build/tr_tile/views/tr_tile_typical.lib", fast = "build/tr_tile/views/tr_tile_fast.lib" }
+lib = { slow = "$views/tr_tile_slow.lib", typical = "$views/tr_tile_typical.lib", fast = "$views/tr_tile_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -39,18 +39,35 @@ foreach term [$clock_net getITerms] {
 }
 set leaves [lsort -integer -index 0 $leaves]
 
+# Spans in x of the fixed cells (tap cells and trunk buffers) on each spine row.
+set fixed_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [[$inst getMaster] getName] eq "tr_tile"} continue
+  set box [$inst getBBox]
+  dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
 # A trunk buffer centred at x on the given spine row, driven by a net; returns its output.
+# It moves east past any fixed cell that it would overlap.
 proc add_buffer {name x row_index input_net} {
-  global block trunk_buffer spine_rows first_trunk_row
+  global block trunk_buffer spine_rows first_trunk_row fixed_spans
   set row [lindex $spine_rows [expr {$first_trunk_row + $row_index}]]
+  set y [lindex [$row getOrigin] 1]
   set site_width [[$row getSite] getWidth]
+  set width [$trunk_buffer getWidth]
+  set left [expr {(($x - $width / 2) / $site_width) * $site_width}]
+  set spans [expr {[dict exists $fixed_spans $y] ? [dict get $fixed_spans $y] : {}}]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$left < $high && $left + $width > $low} { set left [expr {(($high + $site_width - 1) / $site_width) * $site_width}] }
+  }
+  dict lappend fixed_spans $y [list $left [expr {$left + $width}]]
   set inst [odb::dbInst_create $block $trunk_buffer $name]
   $inst setOrient [$row getOrient]
-  $inst setLocation [expr {(($x - [$trunk_buffer getWidth] / 2) / $site_width) * $site_width}] \
-    [lindex [$row getOrigin] 1]
+  $inst setLocation $left $y
   $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -106,7 +123,7 @@ while {1} {
   if {$first == $last} break
   set last [expr {($first + $last) / 2}]
 }
-set net [$block findNet clock_trunk_0_[expr {[llength $leaves] - 1}]]
+set net [$block findNet clock_trunk_0_[expr {[llength $leaves] - 1}]_net]
 set x $centre
 set direction -1
 foreach length [lrange $path 1 end] index [lsearch -all [lrange $path 1 end] *] {

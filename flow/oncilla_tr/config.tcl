@@ -5,12 +5,6 @@ set clock_period 1000                   ;# ps, ABC delay target
 set synth_vt LVT
 set booth 0
 
-# HARDENED TILES
-# Synthesis reads the tile's Liberty view in place of its RTL, and placement its
-# abstract and its Liberty views at both corners.
-set macros {tr_tile}
-set macro_views build/tr_tile/views
-
 # TIMING
 set repair_vts {LVT SLVT}
 set slvt_limit 0.35

@@ -49,11 +49,11 @@ if {$tile_width % $grid != 0 || $tile_height % $row_height != 0} {
 
 # OUTLINE
 # One empty row at the south and north die edges keeps the outer rails inside the die.
-set channel [to_dbu 5.184]              ;# between tiles and at both ends
+set channel [to_dbu 5.184]              ;# between tiles, and between the top region and tiles 7 and 8
 set top_region [to_dbu 30.24]           ;# between tiles 7 and 8
 set edge_margin $row_height
 set south_strip [expr {18 * $row_height}]
-set north_spine [expr {73 * $row_height}]
+set north_spine [expr {74 * $row_height}]
 
 set tile_pitch [expr {$tile_width + $channel}]
 set die_width [expr {16 * $tile_pitch + $top_region}]
@@ -84,12 +84,13 @@ foreach row [$block getRows] {
 
 # TILE PLACEMENT
 # West to east in symbol order and all facing north, so that each slice enters under
-# its own tile and every tile pin has the same offset from its tile's origin.
+# its own tile and every tile pin has the same offset from its tile's origin. Tiles 0
+# and 15 stand at the die edges.
 foreach entry $tiles {
   lassign $entry index inst
-  set x [expr {$channel + $index * $tile_pitch}]
+  set x [expr {$index * $tile_pitch}]
   if {$index >= 8} {
-    set x [expr {$x + $top_region - $channel}]
+    set x [expr {$x + $top_region + $channel}]
   }
   $inst setOrient R0
   $inst setOrigin $x $tile_y
@@ -98,6 +99,19 @@ foreach entry $tiles {
 
 utl::info FLW 104 "die [join [to_microns [list $die_width $die_height]] { x }] um,\
   top region [join [to_microns [list $top_region_left $top_region_right]] { to }] um"
+
+# TOP LOGIC
+# The top's own cells are held to the top region and to the spine above it, so that
+# its registers sit together on the seventeenth leaf of the clock tree and the tile
+# results are captured after their run along the spine. Port buffers, repeaters and
+# clock buffers are added later, join no group and go where their nets need them.
+set top_logic [odb::dbRegion_create $block top_logic]
+$top_logic setRegionType INCLUSIVE
+odb::dbBox_create $top_logic $top_region_left $tile_y $top_region_right [expr {$die_height - $edge_margin}]
+set top_group [odb::dbGroup_create $top_logic top_logic]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tr_tile"} { $top_group addInst $inst }
+}
 
 # TAPCELLS
 # The rows end at the tiles' edges, so no halo is cut from them.

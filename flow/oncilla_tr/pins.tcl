@@ -63,8 +63,8 @@ foreach inst [$block getInsts] {
 place_port eq_valid [snap_to_pin_track $die_middle] 0
 
 # NORTH MIDDLE
-# Fabric link west of the clocks, compute outputs and test pins east of them, two pin
-# tracks apart.
+# Fabric link west of the clocks, compute outputs and test pins east of them, one pin
+# track apart, so that all of them sit above the top region.
 proc bus {name first last} {
   set bits {}
   for {set bit $first} {$bit <= $last} {incr bit} { lappend bits "$name\[$bit\]" }
@@ -74,7 +74,7 @@ set west [concat [bus cfg_rsp_data 0 31] cfg_rsp_valid cfg_rsp_ready \
   [bus cfg_req_data 0 31] cfg_req_valid cfg_req_ready cfg_rst_n]
 set east [concat rst_n scan_en test_mode [bus scan_in 64 67] [bus scan_out 64 67] \
   [bus phase_code 0 9]]
-set spacing [expr {2 * $pin_track_pitch}]
+set spacing $pin_track_pitch
 
 set centre [snap_to_pin_track $die_middle]
 place_port cfg_clk [expr {$centre - $spacing}] $die_top

@@ -28,11 +28,13 @@ add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
 # PIN TRACKS
+# Edge pins use every third M5 track (0.012 + 0.144 k um), and the top's minimum-width
+# M5 straps run on the tracks between.
 source flow/pins.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m5_track_start [expr {round(0.012 * $dbu)}]
-set m5_pitch [expr {round(0.048 * $dbu)}]
+set m5_pitch [expr {round(0.144 * $dbu)}]
 set m5_width 0.024
 set pin_depth 0.192
 set edge_margin [expr {round(0.5 * $dbu)}]
@@ -63,7 +65,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach name [list scan_in\[$chain\] scan_out\[$chain\]] fraction {0.25 0.75} {
     set best [nearest $north_tracks [expr {($chain + $fraction) * $quarter}]]
     place_edge_pin $name [lindex $north_tracks $best] north
-    set north_tracks [lreplace $north_tracks [expr {$best - 1}] [expr {$best + 1}]]
+    set north_tracks [lreplace $north_tracks $best $best]
   }
 }
 
