@@ -46,3 +46,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      -
      -
      - top-p0.rst
+   * - tile-r2
+     - tr_tile
+     - route, GDS, sign-off without the function group
+     - 0.0 routed (flow), +11.8 (sign-off, tree nets without parasitics)
+     - 0.0
+     - +4.2 (flow), +3.9 (sign-off)
+     - 0
+     - 0
+     - 3,619 um2 of cells, 66.2% of the core
+     - tile-r2.rst
+   * - top-p1
+     - oncilla_tr
+     - placement by the committed flow; the tree stage stopped in hold repair
+     - 0.0
+     - 0.0
+     - -63.8 before the tree
+     - not routed
+     - not routed
+     - 15,615 top cells, 73.7% of the top's rows
+     - top-p1.rst
