@@ -17,12 +17,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``eq_valid`` is high for one cycle and then low. The stage-1 valid sat behind the gate that ``eq_valid`` opens, so it never cleared, every later valid stuck, the tile repeated its last result and the root gate never closed. At power-up with ``eq_valid`` low the valid never saw a reset edge.
      - serious
      - Valid flops on an ungated branch, only data behind gates, and the reset in every gate enable.
-     - ``test=gaps`` (``eq_valid`` high for 20 cycles and low for 50, loop running, model compared every cycle). Testbench assertion that each tile's root-gate enable falls within 6 cycles of ``eq_valid`` falling. Four-state reset simulation with ``eq_valid`` low (not run yet).
+     - ``test=gaps`` (``eq_valid`` high for 20 cycles and low for 50, loop running, model compared every cycle). An assertion in the tile RTL (``root_gate_closes``), checked in every bench run, that each tile's root-gate enable falls within 6 cycles of ``eq_valid`` falling. Four-state reset simulation with ``eq_valid`` low (not run yet).
    * - DR-2
      - With the root gate at the tile's clock pin, clocked about 230 ps early, ``eq_valid`` from the middle of the south edge missed the gate's setup at tile 0 by about 165 ps at the slow corner. Tiles 0 to 3 and 12 to 15 failed.
      - serious
      - The input stage has its own gate at the south edge, late in the tree, enabled by ``eq_valid``. The root gate takes the registered valids.
-     - ``test=wake`` (``eq_valid`` raised after 100 idle cycles, first block reaches ``phase_code``). Slow-corner flat timing of the gating checks on the input-stage and root gates of tiles 0, 7, 8 and 15 (not run yet).
+     - ``test=wake`` (``eq_valid`` raised after 100 idle cycles, first block reaches ``phase_code``). The top placed against the tile views gave +46.9 ps to tile 0's input gate and +48.3 ps to tile 15's, with ideal clocks at the top (run top-p1). Slow-corner flat timing of the gating checks on the input-stage and root gates of tiles 0, 7, 8 and 15 has not run yet.
    * - DR-3
      - ``eq_valid`` falls with the loop running. The gated adder tree keeps the last error and the integrator adds it every cycle, so 16 LSB over 1 us move the phase by about two codes.
      - serious
@@ -52,21 +52,21 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - 440 um of LVT-repeated trunk at about 0.9 ps/um is 396 ps, and a tile tree from a north-edge pin to registers 117 um away is about 230 ps, 626 ps against the 595 ps limit.
      - serious
      - SLVT trunk buffers, each tile's clock pin at its centre on M6 reached from the spine on M7, and budgets of 360 ps for the top and 170 ps for the tile.
-     - Trunk placed alone and timed to every tile clock pin at the slow corner at the first floorplan, tile clock latency to its south-edge registers, and the flat insertion script after the first full pass (not run yet).
+     - Trunk placed alone and timed to every tile clock pin at the slow corner: 275 to 280 ps with 4.5 ps of skew against 360 and 30 ps (run trunk-dr8, record top-p0). Tile clock latency to its registers: 135 to 151 ps with the tile's own tree (run tile-r2). The flat insertion script after the first full pass has not run yet.
    * - DR-9
      - With the top's registers 230 ps ahead of the tiles', the 0 ps minimum input delay on the equalizer bus left about 200 ps of hold on each of 4,097 bits, about 20,000 cells.
      - moderate
      - The matched leaf of DR-7 puts the mean at the tile registers, which leaves about one hold buffer a bit, budgeted in the tile area. The 0 ps minimum stays.
-     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs (not run yet).
+     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs. The tile took 1,230 hold buffers, almost all on its ports (run tile-r2). The top's repair stopped at its buffer limit after 3,809 (run top-p1), which is still open.
    * - DR-10
      - A 47.5 um tile is 879.6 sites and a 52.5 um pitch is 1,093.75 M5 tracks, so three tile slices in four fall off the top's M5 tracks.
      - minor
      - Horizontal sizes and origins in multiples of 0.432 um, vertical sizes in whole rows.
-     - CI floorplan check of tile origins on the site grid and tile pins on the top's tracks, seen to fail once on a shifted tile (not run yet).
+     - CI floorplan check (``flow/check_floorplan.tcl``) of tile origins on the site grid and tile pins on the top's tracks. It failed on a copy with tile 5 moved 0.1 um east (383 of 6,128 pins off track).
    * - DR-11
      - The integrator and the phase accumulator used one gate, and the data path had no hold select. Held at phase 0x4000_0000 with ``u`` at 0x0040_0000, a load of the integrator opened the gate for one edge, the phase added ``u`` and ``phase_code`` stepped from 0x100 to 0x101. Loading the phase while valid errors arrived integrated one error in the same way. Loads right after reset, with ``u`` and the error at zero, hid it.
      - serious
-     - Separate gates for the integrator and the phase accumulator, each enabled by not hold, its own load or the reset, and hold selects in the data path.
+     - Separate gates for the integrator and the phase accumulator, each enabled by not hold, its own load or the reset. The hold is made by these gates; the data path has only the load selects.
      - ``test=hold_load`` (each register loaded alone while held, with ``u`` and the error non-zero, and the other register checked unchanged).
    * - DR-12
      - A write header and its first data word are accepted, then ``rst_n`` alone falls while the user keeps the second data word valid. If a compute reset restarted framing, that word became a header and the next one could be written to any register, such as PHASE_LOAD. The plan also promised an error status, which implied the opposite, and a user waiting for a status could hang.
