@@ -46,7 +46,7 @@ The flow and checks need the installed `signoff` command (the project's sign-off
 
     make ci
 
-This is what CI runs (`.ci/run`). It checks the lock, the design description and the testbench at both levels with `signoff run --only`, runs the mutants, takes the tile through global placement with its constraint, placement and supply checks, synthesizes the top, and runs `signoff run --early` at both levels and the project's floorplan and scan check.
+This is what CI runs (`.ci/run`, about 12 minutes on 8 threads). It checks the lock, the design description, the testbench and its mutants at both levels with `signoff run --only`, takes the tile through global placement and the top through its floorplan (against tile views written from the tile's placement) with their constraint, placement, supply, floorplan and scan checks (`flow/check_floorplan.tcl`), and runs `signoff run --early` at both levels.
 
 ## Build
 
