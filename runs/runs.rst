@@ -66,3 +66,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - not routed
      - 15,615 top cells, 73.7% of the top's rows
      - top-p1.rst
+   * - tile-r3
+     - tr_tile
+     - clock tree, route and GDS again with the renamed tree nets; sign-off parasitics, slack, structure and clocks only
+     - -3.1 routed (flow), -3.1 (sign-off, one endpoint)
+     - -3.1
+     - +3.6 (flow), +3.7 (sign-off)
+     - 0
+     - not run
+     - 66.2% of the core
+     - tile-r3.rst

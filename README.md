@@ -10,12 +10,12 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile routed: +11.8 ps at sign-off, but without the wire of the clock-tree nets (see tile-r2); -3.8 ps in tile-r1 with the stock tree. Top: 0.0 ps placed, ideal clocks | tile-r2, tile-r1, top-p1 |
-| Hold at SS and FF | slack >= 0 | tile: +3.9 ps (same caveat), -3.2 ps in tile-r1. Top: not repaired yet | tile-r2, tile-r1 |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile routed: -3.1 ps at sign-off on one endpoint. Top: 0.0 ps placed, ideal clocks | tile-r3, top-p1 |
+| Hold at SS and FF | slack >= 0 | tile: +3.7 ps. Top: not repaired yet | tile-r3 |
 | Throughput | 128 symbols per polarization per cycle | 128 | bench, workload run |
 | Equalizer bus to phase code | at most 16 cycles | 12 | bench, workload run |
-| Clock insertion delay, whole block | at most 595 ps | about 430 ps, an estimate from the trunk run (280 ps) and the tile's own tree (116 to 151 ps); the flat script has not run | trunk-dr8, tile-r2 |
-| Clock skew, whole block | at most 100 ps | not measured flat yet; 4.5 ps at the tile pins and 15 to 25 ps inside a tile | trunk-dr8, tile-r2 |
+| Clock insertion delay, whole block | at most 595 ps | about 410 ps, an estimate from the trunk run (280 ps) and the tile's own tree (127 ps mean); the flat script has not run | trunk-dr8, tile-r3 |
+| Clock skew, whole block | at most 100 ps | not measured flat yet; 4.5 ps at the tile pins and 19 ps inside a tile | trunk-dr8, tile-r3 |
 | Idle power against full load | at most 15% | not measured yet | |
 | SLVT share of cells | at most 35% | tile 10.1%, top under 0.1% | tile-r2, top-p1 |
 | Tile utilization | 58% | 56.3% at floorplan, 62.6% at global placement, 65.6% routed (open) | tile-r2 |
@@ -23,7 +23,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 | Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.184%; top not measured | tile-r1 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow; tile routed within M2 to M6 | tile-r2 |
 
-Figures come from the runs named, recorded in `runs/`, built from this repository's commits of 20 December 2026 (tile-r2 and top-p1 from the flow as committed in "Top through placement on the tile's views", before the tree nets were renamed).
+Figures come from the runs named, recorded in `runs/`, built from this repository's commits of 20 December 2026 (top-p1 and tile-r2 from the flow before the tree nets were renamed, tile-r3 after).
 
 ## Layout of the repository
 
