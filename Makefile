@@ -25,6 +25,8 @@ STAGES := synth floorplan global_place place cts route finish views
 
 all: place
 
+include checks/checks.mk
+
 # Views or layouts of a hardened block that are missing are built by the block's own
 # flow. Those that exist are taken as they are.
 $(MACRO_VIEWS) &:

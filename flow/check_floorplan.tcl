@@ -111,7 +111,7 @@ if {$design eq "tr_tile"} {
   set die_bottom [$die yMin]
 
   # UTILIZATION
-  # Cell area over the core, taps and endcaps aside; the figure with them follows.
+  # Cell area over the core without taps and endcaps. The figure with them is reported too.
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set logic 0.0
@@ -172,11 +172,15 @@ if {$design eq "oncilla_tr"} {
   set grid [expr {round(0.432 * $dbu)}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  # Tiles by the slice on their eq_data pins, west to east.
+  # Tiles by the slice on their eq_data pins, through the port buffers.
   set tiles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tr_tile"} continue
-    regexp {\[(\d+)\]} [[[$inst findITerm "eq_data\[0\]"] getNet] getName] -> bit
+    set net [[$inst findITerm "eq_data\[0\]"] getNet]
+    while {[llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    regexp {\[(\d+)\]} [[lindex [$net getBTerms] 0] getName] -> bit
     lappend tiles [list [expr {$bit / 256}] $inst]
   }
   set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]

@@ -100,19 +100,6 @@ foreach entry $tiles {
 utl::info FLW 104 "die [join [to_microns [list $die_width $die_height]] { x }] um,\
   top region [join [to_microns [list $top_region_left $top_region_right]] { to }] um"
 
-# TOP LOGIC
-# The top's own cells are held to the top region and to the spine above it, so that
-# its registers sit together on the seventeenth leaf of the clock tree and the tile
-# results are captured after their run along the spine. Port buffers, repeaters and
-# clock buffers are added later, join no group and go where their nets need them.
-set top_logic [odb::dbRegion_create $block top_logic]
-$top_logic setRegionType INCLUSIVE
-odb::dbBox_create $top_logic $top_region_left $tile_y $top_region_right [expr {$die_height - $edge_margin}]
-set top_group [odb::dbGroup_create $top_logic top_logic]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tr_tile"} { $top_group addInst $inst }
-}
-
 # TAPCELLS
 # The rows end at the tiles' edges, so no halo is cut from them.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
