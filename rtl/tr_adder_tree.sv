@@ -34,21 +34,10 @@ module tr_adder_tree (
   endfunction
 
   // STAGE 7: CAPTURE AFTER THE SPINE
-  logic               capture_enable;
-  logic               capture_clk;
+  logic [15:0]        capture_enable;
+  logic [15:0]        capture_clk;
   logic [15:0]        capture_valid;
   logic signed [18:0] capture_result [16];
-
-  // Enable from the two middle tiles only, to keep the outer tiles' spine run off the gate's enable path.
-  // A result is used only when every tile was valid, so no used capture is missed.
-  assign capture_enable = tile_valid[7] || tile_valid[8] || reset;
-
-  tr_clock_gate u_gate_capture (
-    .clk        (clk),
-    .enable     (capture_enable),
-    .test_enable(scan_en),
-    .gated_clk  (capture_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -58,26 +47,32 @@ module tr_adder_tree (
     end
   end
 
-  always_ff @(posedge capture_clk) begin
-    for (int t = 0; t < 16; t++) begin
-      capture_result[t] <= tile_result[t];
+  // Each tile's capture has a gate of its own beside the tile, so that these registers
+  // can be clocked from a leaf next to the tile's own and need no hold repair.
+  for (genvar t = 0; t < 16; t++) begin : gen_capture
+    logic signed [18:0] result_q;
+
+    assign capture_enable[t] = tile_valid[t] || reset;
+
+    tr_clock_gate u_gate_capture (
+      .clk        (clk),
+      .enable     (capture_enable[t]),
+      .test_enable(scan_en),
+      .gated_clk  (capture_clk[t])
+    );
+
+    always_ff @(posedge capture_clk[t]) begin
+      result_q <= tile_result[t];
     end
+
+    assign capture_result[t] = result_q;
   end
 
   // STAGE 8: SIXTEEN TO FOUR
-  logic               partial_enable;
-  logic               partial_clk;
+  logic [3:0]         partial_enable;
+  logic [3:0]         partial_clk;
   logic [3:0]         partial_valid;
   logic signed [20:0] partial_sum [4];
-
-  assign partial_enable = (|capture_valid) || reset;
-
-  tr_clock_gate u_gate_partial (
-    .clk        (clk),
-    .enable     (partial_enable),
-    .test_enable(scan_en),
-    .gated_clk  (partial_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -89,11 +84,26 @@ module tr_adder_tree (
     end
   end
 
-  always_ff @(posedge partial_clk) begin
-    for (int g = 0; g < 4; g++) begin
-      partial_sum[g] <= 21'(capture_result[4*g]) + 21'(capture_result[4*g+1])
-                      + 21'(capture_result[4*g+2]) + 21'(capture_result[4*g+3]);
+  // Each group of four tiles has its own gate, which stands in the spine with the
+  // group's registers.
+  for (genvar g = 0; g < 4; g++) begin : gen_partial
+    logic signed [20:0] sum_q;
+
+    assign partial_enable[g] = (|capture_valid[4*g +: 4]) || reset;
+
+    tr_clock_gate u_gate_partial (
+      .clk        (clk),
+      .enable     (partial_enable[g]),
+      .test_enable(scan_en),
+      .gated_clk  (partial_clk[g])
+    );
+
+    always_ff @(posedge partial_clk[g]) begin
+      sum_q <= 21'(capture_result[4*g]) + 21'(capture_result[4*g+1])
+             + 21'(capture_result[4*g+2]) + 21'(capture_result[4*g+3]);
     end
+
+    assign partial_sum[g] = sum_q;
   end
 
   // STAGE 9: FOUR TO ONE AND GAIN SHIFTS
