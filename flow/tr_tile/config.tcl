@@ -8,6 +8,7 @@ set booth 1
 # TIMING
 set repair_vts {LVT SLVT}
 set slvt_limit 0.35
+set hold_buffer_percent 20
 
 # FLOORPLAN AND ROUTING
 set min_routing_layer M2

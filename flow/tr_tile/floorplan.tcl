@@ -1,9 +1,9 @@
 # DIE AND ROWS
-# 110 x 0.432 um by 432 rows holds the synthesized and scan-swapped cells at 58%
-# and keeps the tile on the top's site and M5 grids. The rows stop one row short
+# 110 x 0.432 um by 490 rows holds the routed tile, with its tree, repair and hold
+# buffers, at 58%, and keeps the tile on the top's site and M5 grids. The rows stop one row short
 # of the north and south edges, or pdngen drops the vias of the outer rails.
 set die_width 47.52
-set die_height 116.64
+set die_height 132.3
 set row_height 0.27
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
