@@ -2,7 +2,7 @@ DESIGN ?= tr_tile
 BUILD_ROOT ?= build
 BUILD_DIR := $(BUILD_ROOT)/$(DESIGN)
 THREADS ?= 8
-VIEW_STAGE ?= route
+VIEW_STAGE ?= eco
 include flow/$(DESIGN)/config.mk
 
 # HARDENED BLOCKS
@@ -18,9 +18,9 @@ export QT_QPA_PLATFORM := offscreen
 
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-STAGES := synth floorplan global_place place cts route finish views
+STAGES := synth floorplan global_place place cts route eco finish views
 
-.PHONY: all $(STAGES) clock_trunk ci ci_flow ci_signoff ci_function ci_early level_checks FORCE
+.PHONY: all $(STAGES) clock_trunk signoff ci ci_flow ci_signoff ci_function ci_early level_checks FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -52,8 +52,10 @@ place_INPUTS := flow/place.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/
 cts_INPUTS := flow/cts.tcl flow/reports.tcl $(call level_scripts,clock_tree.tcl clock_trunk.tcl) \
   $(OPENROAD_COMMON) $(BUILD_DIR)/place.odb
 route_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/cts.odb
-finish_INPUTS := flow/finish.tcl $(OPENROAD_COMMON) $(filter %.lef,$(MACRO_VIEWS)) $(MACRO_GDS) $(BUILD_DIR)/route.odb
-views_INPUTS := flow/views.tcl $(VIEW_SDC) $(COMMON) flow/common.tcl $(BUILD_DIR)/$(VIEW_STAGE).odb
+eco_INPUTS := flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/route.odb
+finish_INPUTS := flow/finish.tcl $(OPENROAD_COMMON) $(filter %.lef,$(MACRO_VIEWS)) $(MACRO_GDS) $(BUILD_DIR)/eco.odb
+views_INPUTS := flow/views.tcl $(VIEW_SDC) $(COMMON) flow/common.tcl $(BUILD_DIR)/$(VIEW_STAGE).odb \
+  $(if $(filter route eco,$(VIEW_STAGE)),$(BUILD_DIR)/route.spef)
 
 synth_TOOL := $(YOSYS) -V
 OPENROAD_TOOL := openroad -version
@@ -75,9 +77,12 @@ synth: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
 
-floorplan global_place place cts route: %: $(BUILD_DIR)/%.odb
+floorplan global_place place cts route eco: %: $(BUILD_DIR)/%.odb
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.hash
 	$(call run,$(OPENROAD) flow/$*.tcl,$*)
+
+# The routing stage also writes the extracted parasitics.
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
 
 # The finished layout takes the names that sign-off reads.
 finish: $(BUILD_DIR)/final.gds
@@ -101,6 +106,20 @@ $(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/views.hash
 	$(call run,VIEW=abstract $(OPENROAD) flow/views.tcl,views_abstract)
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.hash
 	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+# SIGN-OFF RUN
+# Both levels to GDS, the whole sign-off at each, and the project's own checks. A
+# failing level does not stop the rest, and the target fails at the end if any did.
+SIGNOFF_ROOT := build/signoff
+
+signoff:
+	$(MAKE) DESIGN=tr_tile finish views
+	$(MAKE) DESIGN=oncilla_tr finish
+	status=0; \
+	signoff run signoff/tr_tile.toml --out $(SIGNOFF_ROOT)/tr_tile || status=1; \
+	signoff run signoff/oncilla_tr.toml --out $(SIGNOFF_ROOT)/oncilla_tr || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # CI
 # Every level through the stage that CI takes it to (CI_STAGE in its config.mk), in a

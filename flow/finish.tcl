@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # FILL
 # Every flavour in the rows needs its own fillers to continue its implant.

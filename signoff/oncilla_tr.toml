@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+build = "build"
 views = "build/tr_tile/views"
 
 [files]
-synth = "build/oncilla_tr/synth.v"
-odb = "build/oncilla_tr/final.odb"
-gds = "build/oncilla_tr/final.gds"
+synth = "$build/oncilla_tr/synth.v"
+odb = "$build/oncilla_tr/final.odb"
+gds = "$build/oncilla_tr/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +22,7 @@ sdc = ["constraints/oncilla_tr/shift.sdc"]
 [[macro]]
 name = "tr_tile"
 lef = "$views/tr_tile.lef"
-gds = "build/tr_tile/final.gds"
+gds = "$build/tr_tile/final.gds"
 lib = { slow = "$views/tr_tile_slow.lib", typical = "$views/tr_tile_typical.lib", fast = "$views/tr_tile_fast.lib" }
 
 [[crossing]]

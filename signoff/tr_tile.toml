@@ -1,10 +1,13 @@
 include = "signoff/tr_tile.limits.toml"
 design = "designs/tr_tile.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/tr_tile/synth.v"
-odb = "build/tr_tile/final.odb"
-gds = "build/tr_tile/final.gds"
+synth = "$build/tr_tile/synth.v"
+odb = "$build/tr_tile/final.odb"
+gds = "$build/tr_tile/final.gds"
 
 [[mode]]
 name = "func"

@@ -8,6 +8,9 @@ set booth 0
 # TIMING
 set repair_vts {LVT SLVT}
 set slvt_limit 0.35
+# Every equalizer bit needs a hold buffer or two in front of the tiles, which is
+# about a third of the top's own cells.
+set hold_buffer_percent 60
 
 # FLOORPLAN AND ROUTING
 set min_routing_layer M2
