@@ -87,13 +87,14 @@ proc run_edge {name net from to row_index} {
 
 # A node of the tree over tiles first to last, fed from x; the leaf drives its tile.
 proc add_node {first last net from depth} {
-  global leaves segment_lengths
+  global leaves segment_lengths leaf_rows
   set x [expr {([lindex $leaves $first 0] + [lindex $leaves $last 0]) / 2}]
   set name clock_trunk_${first}_$last
   set net [run_edge $name $net $from $x $depth]
   set output [add_buffer $name $x $depth $net]
   if {$first == $last} {
     [lindex $leaves $first 1] connect $output
+    set leaf_rows($first) $depth
     return
   }
   set middle [expr {($first + $last) / 2}]
@@ -110,10 +111,51 @@ set port_box [[$block findBTerm clk] getBBox]
 set centre [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 add_node 0 [expr {[llength $leaves] - 1}] $clock_net $centre 0
 
+# SPINE LEAVES
+# Top registers and clock gates in the spine away from the top region, such as the
+# captures of the tile results and the first partial sums, hang on a short chain
+# beside the nearest tile's leaf. They are then clocked with the tiles next to them,
+# not at the far end of a tree from the middle. The chain stands in for the tile's
+# own tree.
+set tile_boxes [lmap leaf $leaves { [[lindex $leaf 1] getInst] getBBox }]
+set reach [expr {round(40 * $dbu)}]
+set middle_left [expr {[[lindex $tile_boxes 7] xMax] - $reach}]
+set middle_right [expr {[[lindex $tile_boxes 8] xMin] + $reach}]
+set chain_buffers 3
+
+set spine_sinks [dict create]
+foreach term $top_sinks {
+  if {![[$term getInst] isPlaced]} continue
+  set box [[$term getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x >= $middle_left && $x <= $middle_right} continue
+  set nearest 0
+  foreach leaf $leaves index [lsearch -all $leaves *] {
+    if {abs([lindex $leaf 0] - $x) < abs([lindex $leaves $nearest 0] - $x)} { set nearest $index }
+  }
+  dict lappend spine_sinks $nearest $term
+}
+
+dict for {index sinks} $spine_sinks {
+  set net [[[$block findInst clock_trunk_${index}_$index] findITerm A] getNet]
+  set x [lindex $leaves $index 0]
+  for {set stage 1} {$stage < $chain_buffers} {incr stage} {
+    set net [add_buffer clock_spine_leaf${index}_stage$stage $x [expr {$leaf_rows($index) + $stage}] $net]
+  }
+  set net [add_buffer clock_spine_leaf$index $x [expr {$leaf_rows($index) + $chain_buffers}] $net]
+  foreach term $sinks {
+    $term connect $net
+    set top_sinks [lsearch -all -inline -not -exact $top_sinks $term]
+  }
+}
+utl::info FLW 134 "[llength [concat {*}[dict values $spine_sinks]]] top clock pins in the spine on\
+  [dict size $spine_sinks] leaves beside the tiles"
+
 # SEVENTEENTH LEAF
 # The top's own clock pins hang on a chain that repeats the segment lengths from the root
 # to tile 0, alternately west and east of the root, so that its buffers and wire match a
-# tile's path. The clock tree step builds their tree below it.
+# tile's path. The clock tree step builds their tree below it. The chain stops two
+# segments short, since the gated trees below it are deeper than the spine leaves'.
 set path {}
 set first 0
 set last [expr {[llength $leaves] - 1}]
@@ -126,11 +168,13 @@ while {1} {
 set net [$block findNet clock_trunk_0_[expr {[llength $leaves] - 1}]_net]
 set x $centre
 set direction -1
-foreach length [lrange $path 1 end] index [lsearch -all [lrange $path 1 end] *] {
+set chain [lrange $path 1 end-2]
+foreach length $chain index [lsearch -all $chain *] {
   set x [expr {$x + $direction * $length}]
   set direction [expr {-$direction}]
   set net [add_buffer clock_top_leaf$index $x [expr {6 + $index}] $net]
 }
+set top_leaf $net
 foreach term $top_sinks { $term connect $net }
 utl::info FLW 131 "clock trunk: [llength $leaves] tile leaves and [llength $top_sinks] top sinks,\
   [llength $path] segments from the root to each leaf"

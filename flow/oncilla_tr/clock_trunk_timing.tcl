@@ -46,7 +46,7 @@ foreach name [lsort -dictionary [lmap pin $tile_pins { get_full_name $pin }]] {
   lappend arrivals $arrival
   puts $report [format "%-28s %6.1f ps" $name $arrival]
 }
-set top_leaf [get_pins clock_top_leaf[expr {[llength $path] - 2}]/Y]
+set top_leaf [get_pins [[[$top_leaf getFirstOutput] getInst] getName]/Y]
 puts $report [format "%-28s %6.1f ps" [get_full_name $top_leaf] [latest_arrival $top_leaf]]
 
 set insertion [tcl::mathfunc::max {*}$arrivals]
