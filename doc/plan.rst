@@ -258,7 +258,9 @@ Gate                           Enable                                         Pl
 tile input stage               ``eq_valid | tile_reset``                      tile, south edge
 tile root, stages 2 to 6       ``v1 | v2 | v3 | v4 | v5 | tile_reset``        tile, centre
 tile stage k (2 to 6)          ``v(k-1) | tile_reset``                        tile, below the root gate
-adder tree stages 7 to 9       valid entering the stage, or reset             top
+adder tree stage 7, per tile   ``result_valid`` of the tile, or reset         top, spine above the tile
+adder tree stage 8, per group  a valid capture in the group, or reset         top, spine
+adder tree stage 9             valid entering the stage, or reset             top
 integrator                     ``!hold | load_integ | reset``                 top
 phase accumulator              ``!hold | load_phase | reset``                 top
 lock monitor, trace            their own enables, or reset                    top
@@ -286,6 +288,8 @@ Sizes
 
 The first estimate of 28,000 cells a tile is about 3,200 um2 of cells, at the 0.114 um2 average cell that we use until the first synthesis. At 58% utilization a tile needs 5,517 um2. For an outline of 6:1 with the spine, strip and channels below, that area gives a width of 46.7 um, which we round up to 110 grid steps (47.52 um). The height is then 430 rows, and we take 432 rows (116.64 um), so 3,200 um2 sits at 57.7%.
 
+The first layout of the 432-row tile (runs tile-r1 to tile-r3) placed it at 62.6% of its core and routed it at 65.6%, because timing repair, the clock tree and hold buffers add 7 to 9 points to the synthesized and scan-swapped cells. We therefore keep the width, which fixes the top's grid and channels, and grow the tile to 490 rows (132.3 um), so that the routed tile with every repair and tree buffer sits at 58% (run tile-r4).
+
 The top's 15,000 cells are about 1,710 um2. At 58% over the tile's height that is 25.3 um, rounded up to 70 grid steps (30.24 um). The 92 signal pins at the middle of the north edge take 17.7 um at one pin every fourth M5 track, which fits that width.
 
 The north spine carries the top's horizontal runs on M4 and M6, with repeaters in its rows. The worst cut is beside the top region, where 8 tiles' results (160 nets), the configuration broadcast and the reset (97 nets), ``scan_en`` and the clock trunk cross, about 260 nets. 75 rows (20.25 um) give 421 M4 and 316 M6 tracks, so the runs use about 35% of them and leave room for power and pin access.
@@ -297,13 +301,13 @@ Channels between tiles are 12 grid steps (5.184 um), within the 12 um limit for 
 =======================  ======================  ==============================================
 Item                     Size                    Notes
 =======================  ======================  ==============================================
-tile                     47.52 x 116.64 um       110 grid steps by 432 rows, 58% at 3,200 um2
+tile                     47.52 x 132.3 um        110 grid steps by 490 rows, 58% routed
 channel                  5.184 um                12 grid steps, no rows
 tile pitch               52.704 um               122 grid steps, 976 sites, 1,098 M5 tracks
 top region               30.24 um wide           70 grid steps, between tiles 7 and 8
 north spine              20.25 um tall           75 rows, full width
 south strip              5.13 um tall            19 rows, full width
-die                      873.504 x 142.02 um     2,022 grid steps by 526 rows, 6.15:1
+die                      873.504 x 157.68 um     2,022 grid steps by 584 rows, 5.54:1
 =======================  ======================  ==============================================
 
 The die width is 16 tiles, 16 channels and the top region. The height is the strip, the tiles and the spine. With the die's lower left corner at the origin, tile t sits at x = 52.704 t um for t up to 7 and at x = 457.056 + 52.704 (t-8) um from tile 8 on, all at y = 5.13 um. The top region runs from x = 421.632 um to 451.872 um.
@@ -339,7 +343,11 @@ Signals use M1 to M6 in the tiles and M1 to M7 in the top. The tiles own M1 to M
 Clock tree
 ==========
 
-``clk`` enters at the middle of the north edge. A one-dimensional H-tree in the spine gives every tile the same wire length, about 410 um on M6, driven by SLVT buffers, and drops to each tile's centre clock pin on M7. The top's compute registers hang on a seventeenth leaf of the same tree whose local tree is matched to a tile's, so top and tile registers are clocked together. ``cfg_clk`` stays inside the top region.
+``clk`` enters at the middle of the north edge. A one-dimensional H-tree in the spine gives every tile the same wire length, about 410 um on M6, driven by SLVT buffers, and drops to each tile's centre clock pin on M7. The top's compute registers in the middle hang on a seventeenth leaf of the same tree whose local tree is matched to a tile's, so top and tile registers are clocked together. ``cfg_clk`` stays inside the top region.
+
+The top's registers in the spine, away from the top region, are the captures of the tile results (stage 7) and the partial sums of stage 8. They hang on spine leaves, one beside each tile leaf that has such registers near it, each a chain of three buffers that stands in for the tile's own tree. Stage 7 has a clock gate for each tile and stage 8 one for each group of four tiles, so every gate stands with its registers. A single gate for sixteen captures spread over 650 um put its registers 300 ps behind the tiles, and the hold repair that followed ran out of buffers (run top-c0).
+
+The tree builder balances each net's tree alone, so registers behind a clock gate arrive later than ungated ones on the same net. After the tree is built, the flow delays every leaf net whose registers all arrive more than 60 ps ahead of the latest top register by a buffer, round by round, which keeps the top's registers within a 60 ps window.
 
 =================================================================  =========  ======
 Budget                                                             Insertion  Skew
@@ -349,7 +357,7 @@ tile tree to its registers, and the top's matched leaf             170 ps     30
 whole block at the slow corner (limit)                             595 ps     100 ps
 =================================================================  =========  ======
 
-The top budget covers the 410 um trunk to the farthest tile and the drop of about 68 um (half the spine and half a tile) to its centre pin. A trunk repeated with LVT buffers at about 0.9 ps/um would take about 430 ps for that run, so the trunk uses SLVT buffers, some tens of cells. The tile budget covers a tree from the centre pin to registers at most 58 um away vertically and 24 um horizontally. From a pin on the north edge the farthest registers would be 117 um away and the tree about 230 ps, which together with the trunk would exceed the limit.
+The top budget covers the 410 um trunk to the farthest tile and the drop of about 68 um (half the spine and half a tile) to its centre pin. A trunk repeated with LVT buffers at about 0.9 ps/um would take about 430 ps for that run, so the trunk uses SLVT buffers, some tens of cells. The tile budget covers a tree from the centre pin to registers at most 66 um away vertically and 24 um horizontally. From a pin on the north edge the farthest registers would be 132 um away and the tree about 230 ps, which together with the trunk would exceed the limit.
 
 The two budgets add to 530 ps, which leaves 65 ps under the 595 ps limit for the 5% late derate (about 27 ps) and the clock port's driver. The skews add to 60 ps between registers of different tiles, which leaves 40 ps under the 100 ps limit for the matching of the top's leaf and for variation between branches. The project's own script measures both figures on flat timing through the hierarchy at the slow and fast corners.
 
@@ -449,7 +457,7 @@ Power grid and IR drop
 
 Each tile has M1 and M2 rails on every row, with M5 and M6 straps, and its supply pins are its M6 straps. The top adds straps on M7, M8 and M9, connects its M7 straps to the tiles' M6 straps, and feeds its own rows in the spine, strip and top region by stacks from M7 down to the rails. Its supply pins are its M9 straps. The strap widths and pitches come from the IR runs.
 
-The static IR drop limit is 3% per rail for both levels together, since the drops add. We give 2% to the top and 1% to the tile. The top carries the whole block's current from its M9 straps across 873 um to every tile's pins, while a tile spreads only its own current over 47.52 x 116.64 um.
+The static IR drop limit is 3% per rail for both levels together, since the drops add. We give 2% to the top and 1% to the tile. The top carries the whole block's current from its M9 straps across 873 um to every tile's pins, while a tile spreads only its own current over 47.52 x 132.3 um.
 
 
 Vt and area
