@@ -12,7 +12,7 @@ MACRO_VIEWS := $(foreach macro,$(MACROS),$(addprefix $(BUILD_ROOT)/$(macro)/view
 MACRO_LIBS := $(filter %.lib,$(MACRO_VIEWS))
 MACRO_GDS := $(foreach macro,$(MACROS),$(BUILD_ROOT)/$(macro)/final.gds)
 
-export DESIGN BUILD_DIR RTL_FILES FLOW_SDC THREADS MACRO_VIEWS MACRO_GDS VIEW_STAGE VIEW_SDC
+export BUILD_ROOT DESIGN BUILD_DIR RTL_FILES FLOW_SDC THREADS MACRO_VIEWS MACRO_GDS VIEW_STAGE VIEW_SDC
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -110,14 +110,13 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.hash
 # SIGN-OFF RUN
 # Both levels to GDS, the whole sign-off at each, and the project's own checks. A
 # failing level does not stop the rest, and the target fails at the end if any did.
-SIGNOFF_ROOT := build/signoff
-
 signoff:
 	$(MAKE) DESIGN=tr_tile finish views
 	$(MAKE) DESIGN=oncilla_tr finish
 	status=0; \
-	signoff run signoff/tr_tile.toml --out $(SIGNOFF_ROOT)/tr_tile || status=1; \
-	signoff run signoff/oncilla_tr.toml --out $(SIGNOFF_ROOT)/oncilla_tr || status=1; \
+	signoff run signoff/tr_tile.toml -D build=$(BUILD_ROOT) --out $(SIGNOFF_ROOT)/tr_tile || status=1; \
+	signoff run signoff/oncilla_tr.toml -D build=$(BUILD_ROOT) -D views=$(BUILD_ROOT)/tr_tile/views \
+	  --out $(SIGNOFF_ROOT)/oncilla_tr || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -1,9 +1,12 @@
 # PROJECT CHECKS
 # The project's own checks of what sign-off does not measure. Each writes to
 # build/checks/ and fails when its inputs are missing. CHECK_STAGE names the
-# databases that the scan and Vt checks read.
+# databases that the scan and Vt checks read, in the flow's BUILD_ROOT, and the flat
+# timing and power checks read the sign-off runs under SIGNOFF_ROOT.
 CHECK_STAGE ?= final
 CHECK_LOGS := build/checks/logs
+SIGNOFF_ROOT ?= build/signoff
+export SIGNOFF_ROOT
 
 .PHONY: checks check_xprop check_scan check_vt_share check_flat_timing check_idle_power
 
@@ -19,7 +22,7 @@ check_scan:
 check_vt_share:
 	@mkdir -p $(CHECK_LOGS)
 	for level in tr_tile oncilla_tr; do \
-	  ODB=build/$$level/$(CHECK_STAGE).odb openroad -exit -no_init -threads 1 checks/vt_share.tcl \
+	  ODB=$(BUILD_ROOT)/$$level/$(CHECK_STAGE).odb openroad -exit -no_init -threads 1 checks/vt_share.tcl \
 	    > $(CHECK_LOGS)/vt_share_$$level.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) |cells each|ERROR|^Error' $(CHECK_LOGS)/vt_share_$$level.log; \
 	  [ $$status = 0 ] || exit 1; \

@@ -7,10 +7,11 @@ set skew_limit 100.0
 
 # INPUTS
 # Each level's netlist and parasitics as its sign-off run exported and extracted them.
-set tile_netlist build/signoff/tr_tile/layout/final.v
-set tile_spef build/signoff/tr_tile/parasitics/$extraction.spef
-set top_netlist build/signoff/oncilla_tr/layout/final.v
-set top_spef build/signoff/oncilla_tr/parasitics/$extraction.spef
+set signoff_root $::env(SIGNOFF_ROOT)
+set tile_netlist $signoff_root/tr_tile/layout/final.v
+set tile_spef $signoff_root/tr_tile/parasitics/$extraction.spef
+set top_netlist $signoff_root/oncilla_tr/layout/final.v
+set top_spef $signoff_root/oncilla_tr/parasitics/$extraction.spef
 set missing {}
 foreach file [list $tile_netlist $tile_spef $top_netlist $top_spef] {
   if {![file exists $file]} { lappend missing $file }

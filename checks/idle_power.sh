@@ -7,14 +7,15 @@ mkdir -p $build
 # NETLISTS
 # The final netlists with parasitics where both levels have been signed off, else the
 # synthesized ones, which have no clock tree and no wires.
-signoff=build/signoff
+signoff=${SIGNOFF_ROOT:-build/signoff}
+flow_build=${BUILD_ROOT:-build}
 if [ -f $signoff/tr_tile/layout/final.v ] && [ -f $signoff/tr_tile/parasitics/TT.spef ] &&
    [ -f $signoff/oncilla_tr/layout/final.v ] && [ -f $signoff/oncilla_tr/parasitics/TT.spef ]; then
   export TILE_NETLIST=$signoff/tr_tile/layout/final.v TOP_NETLIST=$signoff/oncilla_tr/layout/final.v
   export TILE_SPEF=$signoff/tr_tile/parasitics/TT.spef TOP_SPEF=$signoff/oncilla_tr/parasitics/TT.spef
   note="final netlists of both levels with their typical parasitics"
-elif [ -f build/tr_tile/synth.v ] && [ -f build/oncilla_tr/synth.v ]; then
-  export TILE_NETLIST=build/tr_tile/synth.v TOP_NETLIST=build/oncilla_tr/synth.v TILE_SPEF= TOP_SPEF=
+elif [ -f $flow_build/tr_tile/synth.v ] && [ -f $flow_build/oncilla_tr/synth.v ]; then
+  export TILE_NETLIST=$flow_build/tr_tile/synth.v TOP_NETLIST=$flow_build/oncilla_tr/synth.v TILE_SPEF= TOP_SPEF=
   note="synthesized netlists of both levels, without clock trees or parasitics"
 else
   echo "FAIL idle_power: no final or synthesized netlists of both levels"

@@ -10,7 +10,7 @@ mkdir -p $build
 # The top's chains 0 to 63 run through the tiles, so the tile's netlist comes too.
 netlists=()
 for level in $(if [ $design = oncilla_tr ]; then echo tr_tile; fi) $design; do
-  odb=build/$level/$stage.odb
+  odb=${BUILD_ROOT:-build}/$level/$stage.odb
   if [ ! -f $odb ]; then
     echo "FAIL scan_shift: $odb is missing"
     exit 1

@@ -44,6 +44,21 @@ proc read_flow_constraints {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# HOLD REPAIR
+# A level may free delay cells, which the platform bars, for hold repair alone, since
+# one of them gives the delay of several buffers.
+proc repair_hold {} {
+  global hold_buffer_percent hold_delay_cells
+  if {[info exists hold_delay_cells]} {
+    set delay_cells [get_lib_cells $hold_delay_cells]
+    unset_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $delay_cells
+  }
+}
+
 proc write_stage {name} {
   global build
   global_connect

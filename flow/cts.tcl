@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # The hold margin covers the few ps that hold inside a block loses in flat timing.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

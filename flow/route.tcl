@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 # on the repaired tile (GRT-0116) where a full pass, at under a quarter of the
 # resources, finds none, and a pass takes seconds.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 global_route -congestion_report_file $build/reports/route.congestion_repaired.rpt -verbose
 

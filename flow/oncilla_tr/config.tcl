@@ -8,9 +8,10 @@ set booth 0
 # TIMING
 set repair_vts {LVT SLVT}
 set slvt_limit 0.35
-# Every equalizer bit needs a hold buffer or two in front of the tiles, which is
-# about a third of the top's own cells.
-set hold_buffer_percent 60
+# Every equalizer bit needs about 40 ps of hold delay in front of its tile at the
+# fast corner, which takes delay cells, and as many cells as the top has of its own.
+set hold_buffer_percent 100
+set hold_delay_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # FLOORPLAN AND ROUTING
 set min_routing_layer M2
