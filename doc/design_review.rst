@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each row is a fault shown with a concrete case, the change made to the plan, and the test or run that covers it. DR-11 to DR-13 come from a second review of the revised plan. Bench runs are named by their ``test`` plusarg. Flow runs and scripts that do not exist yet are marked as not run yet.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each row is a fault shown with a concrete case, the change made to the plan, and the test or run that covers it. DR-11 to DR-13 come from a second review of the revised plan, and DR-14 to DR-18 from a review of the changed clock structure and tile size after the first layouts. Bench runs are named by their ``test`` plusarg. Flow runs and scripts that do not exist yet are marked as not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Every compute reset that a ``clk`` edge samples is stretched to at least 12 ``clk`` edges, and the compute logic and the fabric side's synchronizer both take the stretched reset.
      - ``test=reset_compute`` (a 2 ns ``rst_n`` pulse between two ``cfg_clk`` edges with an access open, the packet ends with code 3 and the next packet completes).
+   * - DR-14
+     - The balancing step measures only the top's registers and only adds delay. Had the top's latest register stayed 300 ps behind the tiles, as in the tree stage after run top-p1, every top net would have been dragged after it, about 830 ps of insertion and 360 ps of skew through the hierarchy, and the step would still report success. A stage-7 capture a few micrometres from the tile's result pins also has only the tile's clock-to-output as hold margin at the fast corner.
+     - serious
+     - The flat timing script judges insertion and skew over every register of both levels at the slow and fast corners, and hold on every tile port, on the signed-off netlists. The balancing step is left as it is, since it converged in three rounds within 384 to 444 ps (run top-c2).
+     - Flat timing after the first full pass (``make check_flat_timing``). Hold at the tile ports after the top's hold repair (run top-r1).
+   * - DR-15
+     - Where the latest top register sits behind a gate on the net being delayed, each buffer delays it too, so the gap never closes and each round adds about 20 ps of insertion.
+     - moderate
+     - The step stops after four rounds. Its last round delayed no net in top-c2. A step that ends with nets still early is not yet stopped as an error, which is open.
+     - The step's own log lines (FLW-0135) in every top run.
+   * - DR-16
+     - With stage 7 beside each tile, the 413 um run from tile 0 to the top region lies inside stages 7 to 9, each with an adder. At 0.9 ps/um the run from a group's stage-8 registers to stage 9 is about 230 ps on top of a 4-to-1 add and the gain shifts.
+     - moderate
+     - Timing repair buffers the runs with SLVT where needed. No pipeline stage was added.
+     - Setup of stage 8 at the top after global routing: -39.1 ps before repair at ``gen_partial[0].sum_q[20]``, repaired (run top-r1).
+   * - DR-17
+     - The shortened seventeenth leaf was not in the plan, and with the top's registers ahead of the tiles the broadcast inputs of tiles 7 and 8, one channel from the top region, lose hold margin at the 0 ps minimum, about -15 ps on 194 inputs.
+     - moderate
+     - The plan gives the shortened leaf and its figures. Hold repair at the top covers the tile inputs.
+     - Hold at the tile ports after the top's hold repair (runs top-c2, top-r1), and in flat timing.
+   * - DR-18
+     - The 58% utilization was not tied to a stage: at 490 rows the tile is 55% placed and 58% routed, and the plan still gave the old drop length (68 um) and trunk estimate.
+     - minor
+     - The plan measures utilization on the routed tile with every tree, repair and hold buffer, and gives the drop as 76 um and the LVT trunk estimate as 440 ps.
+     - Floorplan check on the routed tile: 58.0% (run tile-r4).

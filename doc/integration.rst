@@ -32,7 +32,7 @@ The block is configured through a 32-bit request link and a 32-bit response link
 Physical
 ========
 
-The die is a rectangle of about 873.5 x 142.0 um in its first figures. The outline is fixed at RTL freeze.
+The die is 873.504 x 157.68 um, fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

@@ -140,9 +140,9 @@ Stage  Edge  Level  Work
 4      3     tile   e = y m, derivative sum and its rounding
 5      4     tile   error rounding, eI dI and eQ dQ
 6      5     tile   product rounding, tile sum, result register at the north edge
-7      6     top    capture of the 16 results after the spine run
-8      7     top    adder tree, 16 to 4
-9      8     top    adder tree, 4 to 1 (``err``), gain shifts, ``valid9``
+7      6     top    capture of each tile's result in the spine beside the tile
+8      7     top    adder tree, 16 to 4, in the spine by group of four tiles
+9      8     top    adder tree, 4 to 1 (``err``), gain shifts, ``valid9``, in the top region
 10     9     top    ``integ``, ``prop_r``
 11     10    top    ``u``
 12     11    top    ``phase``, which drives ``phase_code``
@@ -286,7 +286,7 @@ Horizontal sizes and tile origins are multiples of 0.432 um, the least common mu
 Sizes
 -----
 
-The first estimate of 28,000 cells a tile is about 3,200 um2 of cells, at the 0.114 um2 average cell that we use until the first synthesis. At 58% utilization a tile needs 5,517 um2. For an outline of 6:1 with the spine, strip and channels below, that area gives a width of 46.7 um, which we round up to 110 grid steps (47.52 um). The height is then 430 rows, and we take 432 rows (116.64 um), so 3,200 um2 sits at 57.7%.
+The first estimate of 28,000 cells a tile is about 3,200 um2 of cells, at the 0.114 um2 average cell that we use until the first synthesis. At 58% utilization a tile needs 5,517 um2. For an outline of 6:1 with the spine, strip and channels below, that area gives a width of 46.7 um, which we round up to 110 grid steps (47.52 um). The height is then 430 rows, and we take 432 rows (116.64 um), so 3,200 um2 sits at 57.7%. The tile was later grown to 490 rows, as below.
 
 The first layout of the 432-row tile (runs tile-r1 to tile-r3) placed it at 62.6% of its core and routed it at 65.6%, because timing repair, the clock tree and hold buffers add 7 to 9 points to the synthesized and scan-swapped cells. We therefore keep the width, which fixes the top's grid and channels, and grow the tile to 490 rows (132.3 um), so that the routed tile with every repair and tree buffer sits at 58% (run tile-r4).
 
@@ -345,7 +345,9 @@ Clock tree
 
 ``clk`` enters at the middle of the north edge. A one-dimensional H-tree in the spine gives every tile the same wire length, about 410 um on M6, driven by SLVT buffers, and drops to each tile's centre clock pin on M7. The top's compute registers in the middle hang on a seventeenth leaf of the same tree whose local tree is matched to a tile's, so top and tile registers are clocked together. ``cfg_clk`` stays inside the top region.
 
-The top's registers in the spine, away from the top region, are the captures of the tile results (stage 7) and the partial sums of stage 8. They hang on spine leaves, one beside each tile leaf that has such registers near it, each a chain of three buffers that stands in for the tile's own tree. Stage 7 has a clock gate for each tile and stage 8 one for each group of four tiles, so every gate stands with its registers. A single gate for sixteen captures spread over 650 um put its registers 300 ps behind the tiles, and the hold repair that followed ran out of buffers (run top-c0).
+The top's registers in the spine, away from the top region, are the captures of the tile results (stage 7) and the partial sums of stage 8. They hang on spine leaves, one beside each tile leaf that has such registers near it, each a chain of three buffers that stands in for the tile's own tree. Stage 7 has a clock gate for each tile and stage 8 one for each group of four tiles, so every gate stands with its registers. A single gate for sixteen captures spread over 650 um put its registers 300 ps behind the tiles, and the hold repair that followed ran out of buffers (the tree stage after run top-p1).
+
+The seventeenth leaf repeats the segment lengths of the trunk from the root to a tile leaf but stops two segments short, about 40 ps early at the slow corner, because the top's registers in the middle sit behind clock gates and a deeper tree than a spine leaf's. With it, the top's registers arrived within 384 to 444 ps at the slow corner on estimated wires, against tile clock pins at 311 to 318 ps and a tile tree of about 130 ps (runs top-c2, tile-r4).
 
 The tree builder balances each net's tree alone, so registers behind a clock gate arrive later than ungated ones on the same net. After the tree is built, the flow delays every leaf net whose registers all arrive more than 60 ps ahead of the latest top register by a buffer, round by round, which keeps the top's registers within a 60 ps window.
 
@@ -357,7 +359,7 @@ tile tree to its registers, and the top's matched leaf             170 ps     30
 whole block at the slow corner (limit)                             595 ps     100 ps
 =================================================================  =========  ======
 
-The top budget covers the 410 um trunk to the farthest tile and the drop of about 68 um (half the spine and half a tile) to its centre pin. A trunk repeated with LVT buffers at about 0.9 ps/um would take about 430 ps for that run, so the trunk uses SLVT buffers, some tens of cells. The tile budget covers a tree from the centre pin to registers at most 66 um away vertically and 24 um horizontally. From a pin on the north edge the farthest registers would be 132 um away and the tree about 230 ps, which together with the trunk would exceed the limit.
+The top budget covers the 410 um trunk to the farthest tile and the drop of about 76 um (half the spine and half a tile) to its centre pin. A trunk repeated with LVT buffers at about 0.9 ps/um would take about 440 ps for that run, so the trunk uses SLVT buffers, some tens of cells. The tile budget covers a tree from the centre pin to registers at most 66 um away vertically and 24 um horizontally. From a pin on the north edge the farthest registers would be 132 um away and the tree about 230 ps, which together with the trunk would exceed the limit.
 
 The two budgets add to 530 ps, which leaves 65 ps under the 595 ps limit for the 5% late derate (about 27 ps) and the clock port's driver. The skews add to 60 ps between registers of different tiles, which leaves 40 ps under the 100 ps limit for the matching of the top's leaf and for variation between branches. The project's own script measures both figures on flat timing through the hierarchy at the slow and fast corners.
 
@@ -437,7 +439,7 @@ The tile's budgets are the top's budget at the same signal plus the run across t
    * - ``result``, ``result_valid``
      - func
      - output 0, 550 ps
-     - the same spine run back to the top's stage-7 register, plus its setup
+     - set for a stage-7 register at the top region; with the capture beside the tile the run is a few micrometres, and the long spine run lies in stages 7 to 9 of the top
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - func
      - 0, 300 ps
@@ -465,7 +467,7 @@ Vt and area
 
 LVT is the main flavour. SLVT is kept at or below 35% of cells, and its first users are the loop's adders, the tile multipliers and the clock trunk buffers. The project's own script counts the mix.
 
-The block is planned at about 463,000 cells as placed, sixteen tiles of about 28,000 cells and a top of about 15,000. Tile utilization is 58%, measured by the project's own script over the tile's core.
+The block is planned at about 463,000 cells as placed, sixteen tiles of about 28,000 cells and a top of about 15,000. Tile utilization is 58% of the tile's core, cell area without taps and endcaps over the core, measured by the project's own script on the routed tile with every tree, repair and hold buffer.
 
 
 Test cases

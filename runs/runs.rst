@@ -76,3 +76,33 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - not run
      - 66.2% of the core
      - tile-r3.rst
+   * - top-c1
+     - oncilla_tr
+     - clock tree, on the 432-row tile; per-tile capture gates
+     - -19.9 (``eq_valid`` at tile 0)
+     - -63.7
+     - +10.0, 4,657 hold buffers
+     - not routed
+     - not routed
+     - 
+     - top-c1.rst
+   * - tile-r4
+     - tr_tile
+     - 490 rows: route, ECO, GDS, views, whole sign-off (OPEN: control mutants)
+     - -3.2 routed (flow), +11.5 (sign-off)
+     - 0.0 (sign-off)
+     - +0.3 routed (flow), +4.3 (sign-off, FF)
+     - 0
+     - 0
+     - 3,630 um2 of cells, 58.0% of the core
+     - tile-r4.rst
+   * - top-c2
+     - oncilla_tr
+     - clock tree on tile-r4's views; spine leaves and balancing; hold repair stopped
+     - +2.7
+     - 0.0
+     - -23.9 after 11,654 hold buffers (RSZ-0060)
+     - not routed
+     - not routed
+     - 
+     - top-c1.rst
