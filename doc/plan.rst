@@ -276,7 +276,7 @@ Idle is ``eq_valid`` low, the loop held and the link idle. In idle the trunk in 
 Floorplan
 =========
 
-The outline is a rectangle of about 6:1 with the sixteen tiles in one row, tiles 0 to 7 west of the top region and tiles 8 to 15 east of it, in symbol order from west to east. Every size below is a first figure. The tile is resized from the cell area of the first synthesis at 58%, and the outline is fixed at RTL freeze.
+The outline is a rectangle of about 6:1 with the sixteen tiles in one row, tiles 0 to 7 west of the top region and tiles 8 to 15 east of it, in symbol order from west to east. The sizes below started as first figures, and the tile was grown once after its first layouts. At RTL freeze the outline is fixed at 873.504 x 157.68 um, with tiles of 47.52 x 132.3 um.
 
 Grid
 ----
@@ -481,3 +481,9 @@ Test cases
 * ``<run>.readback`` lists register reads in the same form, expected once the run's stream has ended.
 
 Before edge k the testbench drives ``eq_valid`` and ``eq_data`` from line k of the run, so the tiles register that block at edge k, and after edge k ``phase_code`` must equal the line's third field. A run starts after a compute reset, followed by the writes of its config file. ``eq_valid`` stays low from the reset until edge 0 and for at least 16 cycles after the last write has completed, so at edge 0 the pipeline is empty, the hold is released and the loop registers are 0 or the loaded values. A block on line k first shows on line k+11.
+
+
+RTL freeze
+==========
+
+The RTL is frozen as of runs tile-r4 and top-r1. The last change before the freeze gave stage 7 a clock gate per tile and stage 8 one per group of four tiles, after the top's clock-tree stage stopped in hold repair at a capture register (RSZ-0060, worst -279.6 ps). A later RTL change needs a reason from a report, a review or a failing test, and takes the outline above as fixed.

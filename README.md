@@ -4,26 +4,26 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 ![The top placed with its sixteen tiles, run top-p1](runs/oncilla_tr-p1-place.png)
 
-**The design is not signed off.** No whole `signoff run` has passed at either level yet. The tile is routed and passes most sign-off checks; the top is placed but not yet through its clock tree. The open items stand in `signoff/pending`.
+**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top has been built through its clock tree and timing repair on the tile's views (run top-r1), and its routing, GDS and sign-off are the open work. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile routed: -3.1 ps at sign-off on one endpoint. Top: 0.0 ps placed, ideal clocks | tile-r3, top-p1 |
-| Hold at SS and FF | slack >= 0 | tile: +3.7 ps. Top: not repaired yet | tile-r3 |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +11.5 ps at sign-off. Top +6.9 ps after its tree (flow, estimated wires), -8.0 ps on `eq_valid` at tile 15 after global routing | tile-r4, top-r1 |
+| Hold at SS and FF | slack >= 0 | tile +4.3 ps at sign-off (FF). Top +10.0 ps after repair with 9,286 hold buffers (flow) | tile-r4, top-r1 |
 | Throughput | 128 symbols per polarization per cycle | 128 | bench, workload run |
 | Equalizer bus to phase code | at most 16 cycles | 12 | bench, workload run |
-| Clock insertion delay, whole block | at most 595 ps | about 410 ps, an estimate from the trunk run (280 ps) and the tile's own tree (127 ps mean); the flat script has not run | trunk-dr8, tile-r3 |
-| Clock skew, whole block | at most 100 ps | not measured flat yet; 4.5 ps at the tile pins and 19 ps inside a tile | trunk-dr8, tile-r3 |
+| Clock insertion delay, whole block | at most 595 ps | not measured flat yet. Tile 130 ps mean at sign-off; top registers 384 to 444 ps and tile clock pins 311 to 318 ps at the slow corner on estimated wires | tile-r4, top-c2 |
+| Clock skew, whole block | at most 100 ps | not measured flat yet. Tile 25.5 ps at sign-off; top registers within 60 ps on estimated wires | tile-r4, top-c2 |
 | Idle power against full load | at most 15% | not measured yet | |
-| SLVT share of cells | at most 35% | tile 10.1%, top under 0.1% | tile-r2, top-p1 |
-| Tile utilization | 58% | 56.3% at floorplan, 62.6% at global placement, 65.6% routed (open) | tile-r2 |
-| Channels between tiles | at most 12 um | 5.184 um | top-p1 |
-| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.184%; top not measured | tile-r1 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow; tile routed within M2 to M6 | tile-r2 |
+| SLVT share of cells | at most 35% | tile 10.2%, top 0.4% | tile-r4, top-r1 |
+| Tile utilization | 58% | 58.0% routed | tile-r4 |
+| Channels between tiles | at most 12 um | 5.184 um | top-r1 |
+| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.210%; top not measured | tile-r4 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed within M2 to M6, sign-off routing check passed | tile-r4 |
 
-Figures come from the runs named, recorded in `runs/`, built from this repository's commits of 20 December 2026 (top-p1 and tile-r2 from the flow before the tree nets were renamed, tile-r3 after).
+Figures come from the runs named, recorded in `runs/`. The RTL is frozen (see below), and the outline is 873.504 x 157.68 um with tiles of 47.52 x 132.3 um.
 
 ## Layout of the repository
 
@@ -53,4 +53,14 @@ This is what CI runs (`.ci/run`, about 12 minutes on 8 threads). It checks the l
     make DESIGN=tr_tile finish views     # tile to GDS and its views for the top
     make DESIGN=oncilla_tr place         # top against the tile's views
 
-Build results go to `build/`, which is not committed.
+Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole build elsewhere, such as `make DESIGN=tr_tile BUILD_ROOT=build/r4 finish views`.
+
+## Sign-off
+
+    make signoff
+
+This rebuilds both levels to GDS (the tile with its views first), runs `signoff run` in full at the tile and then at the top, and then the project's own checks (`make checks`): the four-state reset run, the scan shift through every chain at both levels, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power on the final netlists. It takes several hours. Only SIGNOFF PASS at both levels, with the own checks passing, counts as signed off.
+
+## RTL freeze
+
+The RTL is frozen. The last change gave the adder tree's stage 7 a clock gate per tile and stage 8 one per group of four tiles, because the top's clock-tree stage stopped in hold repair with its worst endpoint at a capture register (`RSZ-0060`, -279.6 ps, record `runs/top-c1.rst`). The outline that the tile's 58% and the plan give is 873.504 x 157.68 um. A later RTL change needs a reason from a report, a review or a failing test.
