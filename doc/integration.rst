@@ -81,4 +81,4 @@ None of these views is kept in the repository.
 Status
 ======
 
-Sign-off has not been run yet. Every timing, power, IR drop, area and clock figure in these notes and in the specification is a budget or a first estimate, not a measured result. Measured figures will appear in the run records once the flow and sign-off runs exist.
+The tile has passed a whole sign-off run except its control mutants (run tile-r4). The top has been built through its clock tree on the tile's views, but it is not routed yet (run top-r1). The clock insertion delay, skew and power figures through the whole block in these notes are therefore still budgets and estimates, not measured results.

@@ -106,3 +106,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - not routed
      - 
      - top-c1.rst
+   * - top-r1
+     - oncilla_tr
+     - on tile-r4's views: clock tree and repair; detailed routing stopped after its first pass
+     - +6.9 after the tree, -8.0 after global routing (``eq_valid``)
+     - 0.0 after the tree
+     - +9.9 after the tree, 7,339 hold cells; 1,947 more after global routing
+     - 0 (global routing)
+     - 11,542 after the first detailed pass
+     - 23,668 top cells, 75.7% of the top's rows
+     - top-r1.rst

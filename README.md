@@ -4,7 +4,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 ![The top placed with its sixteen tiles, run top-p1](runs/oncilla_tr-p1-place.png)
 
-**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top has been built through its clock tree and timing repair on the tile's views (run top-r1), and its routing, GDS and sign-off are the open work. The open items stand in `signoff/pending`.
+**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top has been built through its clock tree and timing repair on the tile's views (run top-r1), but its detailed routing was stopped after a first pass that left 11,542 violations, so the top has no GDS or sign-off run yet, and flat timing and idle power have not been measured. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 | Idle power against full load | at most 15% | not measured yet | |
 | SLVT share of cells | at most 35% | tile 10.2%, top 0.4% | tile-r4, top-r1 |
 | Tile utilization | 58% | 58.0% routed | tile-r4 |
-| Channels between tiles | at most 12 um | 5.184 um | top-r1 |
+| Channels between tiles | at most 12 um | 5.184 um (floorplan check) | top-r1 |
 | Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.210%; top not measured | tile-r4 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed within M2 to M6, sign-off routing check passed | tile-r4 |
 
