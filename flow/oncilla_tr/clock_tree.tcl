@@ -37,7 +37,8 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] \
 # The tree builder balances each net's tree alone, so registers behind a clock gate
 # come later than those on the net in front of it. Every leaf net whose registers
 # all arrive more than the window ahead of the latest top register gets a delay
-# buffer after its driver, round by round, until no net is that early.
+# buffer after its driver, round by round, until no net is that early. A tree that
+# does not settle in four rounds stops the stage.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set window 60                           ;# ps, at the slow corner
@@ -80,4 +81,7 @@ for {set round 1} {$round <= 4} {incr round} {
   utl::info FLW 135 [format "balance round %d: latest register %.1f ps, %d nets delayed" $round $latest $padded]
   if {$padded == 0} break
   estimate_parasitics -placement
+}
+if {$padded > 0} {
+  utl::error FLW 136 "balancing left leaf nets early after four rounds"
 }
