@@ -58,6 +58,6 @@ It first failed to build, because the tile's tree now uses clock gates of other 
 Next
 ----
 
-- Find where the M4 markers lie. If they sit at the via landings of the top's grid, give the spine a wider M5 strap pitch or route the spine runs on M6.
+- The top's grid has 36,960 VIA34 and as many VIA45 stacks, each with an M4 landing, in the top's rows. The markers themselves were not located: a run of the first pass alone with a DRC report was started and then stopped for top-r2, which takes the M5 strap pairs from every 2.592 um to every 10.368 um (a quarter of the landings).
 - The tile's abstract carries about 38,700 obstruction rectangles on every layer. A bloated abstract (one obstruction a layer) should shorten the router's work on the top.
 - ``eq_valid``: the tile's input gate is clocked 40 ps after the tile's clock pin and needs 80 ps of setup, so the tile asks for ``eq_valid`` 179 ps before its clock pin. The plan puts that gate late in the tile's tree, which this tree does not do yet.

@@ -39,11 +39,14 @@ set m7_offset [expr {$m7_offset / double($dbu)}]
 # The tiles' edge pins sit on every third M5 track from the origin (0.012 + 0.144 k um),
 # and the top's M5 straps are minimum-width wires on the tracks between, so they cross
 # the south strip and the spine without blocking any pin of a tile or of the top.
+# A pair every 10.368 um is enough for the top's rows. Each strap drops to every rail
+# through landings on M3 and M4, and at a pair every 2.592 um their 36,960 landings
+# on M4 blocked the spine's horizontal runs (run top-r1).
 # M8 and M9 carry power only, and the supply pins are the M9 straps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.024 -spacing [expr {1.296 - 0.024}] -pitch 2.592 -offset 0.060
+add_pdn_stripe -grid top -layer M5 -width 0.024 -spacing [expr {1.296 - 0.024}] -pitch 10.368 -offset 0.060
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_period - 0.544}] \
   -pitch [expr {2 * $m7_period}] -offset $m7_offset
