@@ -81,4 +81,4 @@ None of these views is kept in the repository.
 Status
 ======
 
-The tile has passed a whole sign-off run except its control mutants (run tile-r4). The top has been built through its clock tree on the tile's views, but it is not routed yet (run top-r1). The clock insertion delay, skew and power figures through the whole block in these notes are therefore still budgets and estimates, not measured results.
+The tile has passed a whole sign-off run except its control mutants (run tile-r4). The top has been built through its clock tree on the tile's views, but it is not routed yet (runs top-r1 and top-r2). The clock insertion delay, skew and power figures through the whole block in these notes are therefore still budgets and estimates, not measured results.

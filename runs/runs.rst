@@ -116,3 +116,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 11,542 after the first detailed pass
      - 23,668 top cells, 75.7% of the top's rows
      - top-r1.rst
+   * - top-r2
+     - oncilla_tr
+     - top-r1 with M5 strap pairs every 10.368 um; first detailed pass, then stopped with the session
+     - +1.2 after the tree, -10.0 after global routing (``eq_valid``)
+     - 0.0 after the tree
+     - +10.0 after the tree, 7,318 hold cells; 2 more after global routing
+     - 0 (global routing)
+     - 6,399 after the first detailed pass
+     - 
+     - top-r2.rst

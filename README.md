@@ -4,22 +4,22 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 ![The top placed with its sixteen tiles, run top-p1](runs/oncilla_tr-p1-place.png)
 
-**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top has been built through its clock tree and timing repair on the tile's views (run top-r1), but its detailed routing was stopped after a first pass that left 11,542 violations, so the top has no GDS or sign-off run yet, and flat timing and idle power have not been measured. The open items stand in `signoff/pending`.
+**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top has been built through its clock tree and timing repair on the tile's views (runs top-r1 and top-r2), but it is not routed: its first detailed-routing pass left 11,542 violations, and 6,399 after the top's M5 straps were thinned, and the later passes did not finish. The top therefore has no GDS or sign-off run yet, and flat timing and idle power have not been measured. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +11.5 ps at sign-off. Top +6.9 ps after its tree (flow, estimated wires), -8.0 ps on `eq_valid` at tile 15 after global routing | tile-r4, top-r1 |
-| Hold at SS and FF | slack >= 0 | tile +4.3 ps at sign-off (FF). Top +10.0 ps after repair with 9,286 hold buffers (flow) | tile-r4, top-r1 |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +11.5 ps at sign-off. Top +1.2 ps after its tree (flow, estimated wires), -10.0 ps on `eq_valid` at tile 15 after global routing | tile-r4, top-r2 |
+| Hold at SS and FF | slack >= 0 | tile +4.3 ps at sign-off (FF). Top +10.0 ps after repair with 7,320 hold cells (flow) | tile-r4, top-r2 |
 | Throughput | 128 symbols per polarization per cycle | 128 | bench, workload run |
 | Equalizer bus to phase code | at most 16 cycles | 12 | bench, workload run |
 | Clock insertion delay, whole block | at most 595 ps | not measured flat yet. Tile 130 ps mean at sign-off; top registers 384 to 444 ps and tile clock pins 311 to 318 ps at the slow corner on estimated wires | tile-r4, top-c2 |
 | Clock skew, whole block | at most 100 ps | not measured flat yet. Tile 25.5 ps at sign-off; top registers within 60 ps on estimated wires | tile-r4, top-c2 |
 | Idle power against full load | at most 15% | not measured yet | |
-| SLVT share of cells | at most 35% | tile 10.2%, top 0.4% | tile-r4, top-r1 |
+| SLVT share of cells | at most 35% | tile 10.2%, top 0.4% after its tree | tile-r4, top-r1 |
 | Tile utilization | 58% | 58.0% routed | tile-r4 |
-| Channels between tiles | at most 12 um | 5.184 um (floorplan check) | top-r1 |
+| Channels between tiles | at most 12 um | 5.184 um (floorplan check) | top-r2 |
 | Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.210%; top not measured | tile-r4 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed within M2 to M6, sign-off routing check passed | tile-r4 |
 
