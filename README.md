@@ -2,7 +2,7 @@
 
 oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 16,000 cells), which holds the loop, the configuration link, the lock monitor and the trace.
 
-![The top placed with its sixteen tiles, run top-p1](runs/oncilla_tr-p1-place.png)
+![The top after its clock tree, with its sixteen tiles, run top-r1](runs/oncilla_tr-r1-cts.png)
 
 **The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top has been built through its clock tree and timing repair on the tile's views (runs top-r1 and top-r2), but it is not routed: its first detailed-routing pass left 11,542 violations, and 6,399 after the top's M5 straps were thinned, and the later passes did not finish. The top therefore has no GDS or sign-off run yet, and flat timing and idle power have not been measured. The open items stand in `signoff/pending`.
 
