@@ -46,7 +46,8 @@ floorplan_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   $(call level_scripts,floorplan.tcl pdn.tcl pins.tcl) $(filter %.lef,$(MACRO_VIEWS)) \
   $(OPENROAD_COMMON) $(BUILD_DIR)/synth.v
 global_place_INPUTS := flow/global_place.tcl \
-  $(or $(call level_scripts,scan_stitch.tcl),flow/scan_stitch.tcl) $(OPENROAD_COMMON) \
+  $(or $(call level_scripts,scan_stitch.tcl),flow/scan_stitch.tcl) $(call level_scripts,lines.tcl) \
+  $(OPENROAD_COMMON) \
   $(BUILD_DIR)/floorplan.odb
 place_INPUTS := flow/place.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/global_place.odb
 cts_INPUTS := flow/cts.tcl flow/reports.tcl $(call level_scripts,clock_tree.tcl clock_trunk.tcl) \

@@ -19,6 +19,12 @@ if {[file exists flow/$design/scan_stitch.tcl]} {
   source flow/scan_stitch.tcl
 }
 buffer_ports
+
+# LINES
+# A level may build its long lines by hand, on the port buffers.
+if {[file exists flow/$design/lines.tcl]} {
+  source flow/$design/lines.tcl
+}
 estimate_parasitics -placement
 
 # REPORTS

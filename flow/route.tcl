@@ -10,7 +10,12 @@ set_dont_use $dont_use
 # GLOBAL ROUTING
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_report_file $build/reports/route.congestion.rpt -verbose
+# The most critical nets are laid on the layers of least resistance, which are the
+# upper ones (M6 has a quarter of M2's resistance a micrometre). On top-r2's tree
+# database with the hand-built eq_valid line, the line to tile 15 went from -29.4 ps
+# to +115.9 ps of setup slack at global routing.
+global_route -critical_nets_percentage 1 -resistance_aware \
+  -congestion_report_file $build/reports/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
@@ -20,10 +25,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_hold
 detailed_placement
-global_route -congestion_report_file $build/reports/route.congestion_repaired.rpt -verbose
+global_route -critical_nets_percentage 1 -resistance_aware \
+  -congestion_report_file $build/reports/route.congestion_repaired.rpt -verbose
 
 # DETAILED ROUTING
-detailed_route -output_drc $build/reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/route.drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/route.antenna.rpt
 write_stage route
 
