@@ -3,6 +3,7 @@ BUILD_ROOT ?= build
 BUILD_DIR := $(BUILD_ROOT)/$(DESIGN)
 THREADS ?= 8
 VIEW_STAGE ?= eco
+ROUTE_ITERATIONS ?= 64
 include flow/$(DESIGN)/config.mk
 
 # HARDENED BLOCKS
@@ -12,7 +13,7 @@ MACRO_VIEWS := $(foreach macro,$(MACROS),$(addprefix $(BUILD_ROOT)/$(macro)/view
 MACRO_LIBS := $(filter %.lib,$(MACRO_VIEWS))
 MACRO_GDS := $(foreach macro,$(MACROS),$(BUILD_ROOT)/$(macro)/final.gds)
 
-export BUILD_ROOT DESIGN BUILD_DIR RTL_FILES FLOW_SDC THREADS MACRO_VIEWS MACRO_GDS VIEW_STAGE VIEW_SDC
+export BUILD_ROOT DESIGN BUILD_DIR RTL_FILES FLOW_SDC THREADS MACRO_VIEWS MACRO_GDS VIEW_STAGE VIEW_SDC ROUTE_ITERATIONS
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -59,6 +60,7 @@ views_INPUTS := flow/views.tcl $(VIEW_SDC) $(COMMON) flow/common.tcl $(BUILD_DIR
   $(if $(filter route eco,$(VIEW_STAGE)),$(BUILD_DIR)/route.spef)
 
 synth_TOOL := $(YOSYS) -V
+route_TOOL := openroad -version; echo "detailed routing passes: $(ROUTE_ITERATIONS)"
 OPENROAD_TOOL := openroad -version
 
 define stage_hash
