@@ -268,7 +268,7 @@ lock monitor, trace            their own enables, or reset                    to
 
 The tile's configuration capture registers and the loop's ``prop_r`` and ``u`` may have a gate of their own or none, and that choice changes no rule above.
 
-``eq_valid`` enters at the middle of the south edge and is driven combinationally along the south strip to every tile, where it enables the input stage's gate. That gate sits next to the input registers, late in the tile's tree, so the enable has most of the cycle to arrive. The root gate is enabled by the registered valids and closes five cycles after the last valid block entered.
+``eq_valid`` enters at the middle of the south edge and is driven combinationally along the south strip to every tile, where it enables the input stage's gate. That gate sits next to the input registers, at the second level of the tile's tree like the tile's other leaf gates: its clock is one trunk buffer behind the tile's clock pin, about 40 ps. Clocking it one level later, in place of a tap buffer, was tried in the tree stage of run tile-g1: the gate then drove all 13 leaf buffers of its 256 registers across the tile, and the tree's sizing raised every register's estimated arrival from 166 to 206 ps, which would have cost the top's partial-sum paths and its hold buffers on ``eq_data`` those 40 ps. The gate therefore stays at the second level, and the top gives the enable its time with a line built of SLVT repeaters on low-resistance layers (see the port budgets). The root gate is enabled by the registered valids and closes five cycles after the last valid block entered.
 
 Idle is ``eq_valid`` low, the loop held and the link idle. In idle the trunk in the spine, each tile's tree from its clock pin to its gates, the valid flops, the fabric clock tree and any ungated registers still switch, and everything else stops. Idle power, as standard-cell power with the testbench's activity, must be at most 15% of the full-load figure from the sustained workload run (``test=workload``). Both figures come from the power runs and are recorded there.
 
@@ -451,7 +451,7 @@ The tile's budgets are the top's budget at the same signal plus the run across t
 
 The 0 ps minimum is safe at every tile port, because each path from the top into a tile or back starts at a register clocked with the tile's or at the equalizer port, and adds wire and buffers to that.
 
-The ``eq_valid`` line must average about 0.6 ps/um to meet 250 ps, faster than the LVT-repeated figure above, so it gets SLVT repeaters like the trunk. The tile's own path from this pin to the input-stage gate is a few micrometres long, so the tile meets 600 ps with a wide margin. If flat timing shows that the line needs more, the split moves toward the top and the tile's logic is unchanged. The clock-gating checks on the input-stage gates of tiles 0, 7, 8 and 15 in flat timing are the final test of this path.
+The ``eq_valid`` line must average about 0.6 ps/um to meet 250 ps, faster than the LVT-repeated figure above, so it gets SLVT repeaters like the trunk. The top's global-placement stage builds it (``flow/oncilla_tr/lines.tcl``): the port buffer and eight SLVT BUFx16f repeaters in the strip's top row, one under every second tile's pin, fixed and kept from repair. Global routing lays the most critical 1% of nets on the least resistive layers (M6 and M7 have a quarter of M2's resistance a micrometre). On top-r2's tree database, with wires estimated from global routing, the placer's line, before repair, gave tile 15 -55 ps, the built line -29.4 ps, and the built line on low-resistance layers +115.9 ps; no full run has used the line yet. The tile's own path from this pin to the input-stage gate is a few micrometres long but crosses a port buffer, an inverter and a NAND2 to the gate, about 100 ps at the slow corner, and the gate is clocked about 40 ps after the pin, so the tile view asks for ``eq_valid`` 159 ps before the clock pin (tile-r4). If flat timing shows that the line needs more, the split moves toward the top and the tile's logic is unchanged. The clock-gating checks on the input-stage gates of tiles 0, 7, 8 and 15 in flat timing are the final test of this path.
 
 
 Power grid and IR drop

@@ -31,7 +31,7 @@ global_route -critical_nets_percentage 1 -resistance_aware \
 # DETAILED ROUTING
 # ROUTE_ITERATIONS bounds the router's passes. Each pass visits the whole die, and at
 # the top, whose 138,000 um2 make about 8,600 routing windows, a pass took 65 to 95
-# minutes on 12 threads (top-r3), so a first routed database of the top is taken
+# minutes on 12 threads (top-r2b), so a first routed database of the top is taken
 # after one pass, with its violations.
 detailed_route -output_drc $build/reports/route.drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
