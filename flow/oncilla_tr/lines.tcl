@@ -113,6 +113,9 @@ foreach {side order} [list west [lreverse [lrange $pins 0 7]] east [lrange $pins
     incr count
   }
 }
+# Supplies are connected before the cells become untouchable, since global_connect
+# skips untouchable cells.
+global_connect
 foreach inst [concat [list $port_buffer] [lmap index [lsort -integer [dict keys $repeaters]] { dict get $repeaters $index }]] {
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
