@@ -29,10 +29,10 @@ global_route -critical_nets_percentage 1 -resistance_aware \
   -congestion_report_file $build/reports/route.congestion_repaired.rpt -verbose
 
 # DETAILED ROUTING
-# ROUTE_ITERATIONS bounds the router's passes. Each pass visits the whole die, and at
-# the top, whose 138,000 um2 make about 8,600 routing windows, a pass took 65 to 95
-# minutes on 12 threads (top-r2b), so a first routed database of the top is taken
-# after one pass, with its violations.
+# ROUTE_ITERATIONS is the router's last pass, counted from 0. Each pass visits the
+# whole die, and at the top a pass took 65 to 95 minutes on 12 threads (top-r2b), so
+# a first routed database of the top is taken after the first pass
+# (ROUTE_ITERATIONS=0), with its violations.
 detailed_route -output_drc $build/reports/route.drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $build/reports/route.antenna.rpt
