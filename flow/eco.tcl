@@ -50,6 +50,52 @@ for {set round 1} {$round <= 20} {incr round} {
   if {$round_swaps == 0} break
 }
 utl::info FLW 142 "ECO: $swapped cells moved to SLVT"
+
+# HOLD BY VT SWAP
+# A cell on a failing hold path moves from SLVT to LVT, and back again if a setup
+# path through it then falls below the setup margin. Cells that the flow keeps from
+# repair, such as a hand-built line, are swapped too, since the swap changes neither
+# placement nor wiring.
+proc worst_setup_through {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach path_end [find_timing_paths -path_delay max -through $pin] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+set hold_margin 2                      ;# ps
+set slowed 0
+for {set round 1} {$round <= 5} {incr round} {
+  set path_ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {[llength $path_ends] == 0} break
+  set round_swaps 0
+  foreach path_end $path_ends {
+    foreach cell [data_path_cells $path_end] {
+      if {$cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {![string match *$slvt_tag $master]} continue
+      set slower [get_lib_cells -quiet */[regsub "$slvt_tag\$" $master $lvt_tag]]
+      if {[llength $slower] == 0} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set untouchable [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $cell [lindex $slower 0]
+      if {[worst_setup_through $cell] < $setup_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      } else {
+        incr round_swaps
+      }
+      $inst setDoNotTouch $untouchable
+    }
+  }
+  utl::info FLW 143 "ECO hold round $round: [llength $path_ends] failing endpoints, $round_swaps cells to LVT"
+  incr slowed $round_swaps
+  if {$round_swaps == 0} break
+}
+utl::info FLW 144 "ECO: $slowed cells moved to LVT for hold"
 write_stage eco
 
 # REPORTS
