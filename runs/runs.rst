@@ -126,3 +126,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 6,399 after the first detailed pass
      - 
      - top-r2.rst
+   * - top-r2b
+     - oncilla_tr
+     - top-r2's routing stage again, passes unbounded; stopped in the second pass
+     - as top-r2
+     - as top-r2
+     - as top-r2
+     - 0 (global routing)
+     - 6,399 after the first pass (67 min, 12 threads), 4,502 at 40% of the second
+     -
+     - top-r2b.rst
+   * - tile-g1
+     - tr_tile
+     - clock tree only: the input-stage gate one level later; dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - registers' estimated arrival 206 ps against 166 ps
+     - tile-g1.rst
