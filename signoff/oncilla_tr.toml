@@ -31,6 +31,21 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asserted asynchronously from outside and pass a two-flop synchronizer in their own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_reg", "u_control.acknowledge_reg", "u_control.request_reg"]
+reason = "the configuration link's four-phase request and acknowledge, and the compute reset seen by the fabric side, each pass a two-flop synchronizer (tr_sync) in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.request_write_reg", "u_control.request_address[*]_reg", "u_control.request_data[*]_reg"]
+reason = "the fabric side holds the request's kind, address and data from before it raises the request until the acknowledge returns, and the compute side captures them only in the cycle after its synchronized request rises (capture)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.acknowledge_data[*]_reg"]
+reason = "the compute side holds the read data from before it raises the acknowledge until the request falls, and the fabric side takes it only after its synchronized acknowledge rises"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -37,15 +37,43 @@ proc serpentine {flops strip_height downward} {
 }
 
 # A synchronizer's first stage is followed by its second in the chain, so no chain
-# ends on a first stage or passes its output anywhere else.
-proc keep_synchronizers {order} {
-  set block [ord::get_db_block]
-  set following [dict create]
-  foreach flop $order {
-    if {[regexp {^(.*)stage1_reg$} [$flop getName] -> prefix]} {
-      set second [$block findInst "${prefix}stage2_reg"]
-      if {$second ne "NULL" && $second in $order} { dict set following $flop $second }
+# ends on a first stage or passes its output anywhere else. The second stage is found
+# by connection, the flop whose D the first stage drives through inverters or buffers,
+# since synthesis names it after the net it drives (top-r3 ended chain 65 on
+# u_reset_compute.u_sync.stage1_reg, whose second stage is rst_n_sync_reg).
+proc second_stage {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "D"} { return $inst }
+      if {[regexp {^(INV|BUF|HB)} $master]} { set next [[$inst findITerm Y] getNet] }
     }
+    set net $next
+  }
+  return NULL
+}
+
+proc synchronizer_pairs {flops} {
+  set pairs [dict create]
+  foreach flop $flops {
+    if {![string match *stage1_reg [$flop getName]]} continue
+    set second [second_stage $flop]
+    if {$second eq "NULL"} {
+      utl::error FLW 124 "[$flop getName]: no second synchronizer stage found on its output"
+    }
+    dict set pairs $flop $second
+  }
+  return $pairs
+}
+
+proc keep_synchronizers {order} {
+  set following [dict create]
+  dict for {first second} [synchronizer_pairs $order] {
+    if {$second in $order} { dict set following $first $second }
   }
   set seconds [dict values $following]
   set result {}
@@ -90,6 +118,19 @@ for {set part 0} {$part < 3} {incr part} {
   dict set chains [expr {64 + $part}] [lrange $compute [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
 }
 dict set chains 67 [lmap entry $fabric { lindex $entry 1 }]
+
+# A second stage that the cut put in another chain joins its first stage's chain.
+foreach chain [dict keys $chains] {
+  set members [dict get $chains $chain]
+  dict for {first second} [synchronizer_pairs $members] {
+    if {$second in $members} continue
+    dict for {other other_members} $chains {
+      set index [lsearch -exact $other_members $second]
+      if {$index >= 0} { dict set chains $other [lreplace $other_members $index $index] }
+    }
+    dict lappend chains $chain $second
+  }
+}
 
 # STITCHING
 # Each chain runs from its north input down in strips, serpentine within a strip, and
