@@ -22,7 +22,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With the root gate at the tile's clock pin, clocked about 230 ps early, ``eq_valid`` from the middle of the south edge missed the gate's setup at tile 0 by about 165 ps at the slow corner. Tiles 0 to 3 and 12 to 15 failed.
      - serious
      - The input stage has its own gate at the south edge, late in the tree, enabled by ``eq_valid``. The root gate takes the registered valids.
-     - ``test=wake`` (``eq_valid`` raised after 100 idle cycles, first block reaches ``phase_code``). The top placed against the tile views gave +46.9 ps to tile 0's input gate and +48.3 ps to tile 15's, with ideal clocks at the top (run top-p1). Slow-corner flat timing of the gating checks on the input-stage and root gates of tiles 0, 7, 8 and 15 has not run yet.
+     - ``test=wake`` (``eq_valid`` raised after 100 idle cycles, first block reaches ``phase_code``). The top placed against the tile views gave +46.9 ps to tile 0's input gate and +48.3 ps to tile 15's, with ideal clocks at the top (run top-p1). Flat timing of top-r3 with tile-r4's netlist and parasitics (``make check_flat_timing``): input-stage gate enable slack +89.3 ps (tile 0), +240.9 (tile 7), +233.9 (tile 8) and +115.6 ps (tile 15) at the slow corner, root gates +483.5 ps or more.
    * - DR-3
      - ``eq_valid`` falls with the loop running. The gated adder tree keeps the last error and the integrator adds it every cycle, so 16 LSB over 1 us move the phase by about two codes.
      - serious
@@ -47,12 +47,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's registers hung off the tree root at about 330 ps while tile registers were at 560 ps. That is 230 ps of skew against the 100 ps limit, about 200 ps of hold to fix on the broadcast into tiles 7 and 8, and 230 ps lost on the spine run from tile 0.
      - serious
      - The top's compute registers hang on a seventeenth leaf with a local tree matched to a tile's.
-     - Flat timing through the hierarchy at the slow and fast corners with the latency and skew script, reporting tile 0, tile 7 and the loop registers, and hold on the broadcast at the fast corner (not run yet).
+     - Flat timing through the hierarchy at the slow and fast corners with the latency and skew script (top-r3 on tile-r4): at the slow corner the top's compute registers arrive at 376.1 to 445.7 ps and the tiles' at 409.6 to 455.5 ps, 79.4 ps of skew over 20,852 registers; at the fast corner 58.9 ps. Hold through the hierarchy +23.9 ps (slow) and +5.7 ps (fast), setup +11.2 ps (slow). Both corners pass.
    * - DR-8
      - 440 um of LVT-repeated trunk at about 0.9 ps/um is 396 ps, and a tile tree from a north-edge pin to registers 117 um away is about 230 ps, 626 ps against the 595 ps limit.
      - serious
      - SLVT trunk buffers, each tile's clock pin at its centre on M6 reached from the spine on M7, and budgets of 360 ps for the top and 170 ps for the tile.
-     - Trunk placed alone and timed to every tile clock pin at the slow corner: 275 to 280 ps with 4.5 ps of skew against 360 and 30 ps (run trunk-dr8, record top-p0). Tile clock latency to its registers: 135 to 151 ps with the tile's own tree (run tile-r2). The flat insertion script after the first full pass has not run yet.
+     - Trunk placed alone and timed to every tile clock pin at the slow corner: 275 to 280 ps with 4.5 ps of skew against 360 and 30 ps (run trunk-dr8, record top-p0). Tile clock latency to its registers: 135 to 151 ps with the tile's own tree (run tile-r2). Flat insertion through the hierarchy (top-r3 on tile-r4): 455.5 ps at the slow corner and 309.7 ps at the fast one, against 595 ps.
    * - DR-9
      - With the top's registers 230 ps ahead of the tiles', the 0 ps minimum input delay on the equalizer bus left about 200 ps of hold on each of 4,097 bits, about 20,000 cells.
      - moderate
@@ -82,7 +82,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The balancing step measures only the top's registers and only adds delay. Had the top's latest register stayed 300 ps behind the tiles, as in the tree stage after run top-p1, every top net would have been dragged after it, about 830 ps of insertion and 360 ps of skew through the hierarchy, and the step would still report success. A stage-7 capture a few micrometres from the tile's result pins also has only the tile's clock-to-output as hold margin at the fast corner.
      - serious
      - The flat timing script judges insertion and skew over every register of both levels at the slow and fast corners, and hold on every tile port, on the signed-off netlists. The balancing step is left as it is, since it converged in three rounds within 384 to 444 ps (run top-c2).
-     - Flat timing after the first full pass (``make check_flat_timing``). Hold at the tile ports after the top's hold repair (run top-r1).
+     - Flat timing after the first full pass (``make check_flat_timing``, top-r3 on tile-r4): insertion 455.5 ps and skew 79.4 ps at the slow corner, hold +5.7 ps at the fast corner, both corners pass. Hold at the tile ports after the top's hold repair (run top-r1).
    * - DR-15
      - Where the latest top register sits behind a gate on the net being delayed, each buffer delays it too, so the gap never closes and each round adds about 20 ps of insertion.
      - moderate
