@@ -2,9 +2,9 @@
 
 oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 16,000 cells), which holds the loop, the configuration link, the lock monitor and the trace.
 
-![The top after its clock tree, with its sixteen tiles, run top-r1](runs/oncilla_tr-r1-cts.png)
+![The routed top with its sixteen tiles, run top-r3](runs/oncilla_tr-r3-route.png)
 
-**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top has been built through its clock tree and timing repair on the tile's views (runs top-r1 and top-r2), but it is not routed: its first detailed-routing pass left 11,542 violations, and 6,399 after the top's M5 straps were thinned, and the later passes did not finish. The top therefore has no GDS or sign-off run yet, and flat timing and idle power have not been measured. The open items stand in `signoff/pending`.
+**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top (run top-r3, on tile-r4's views) has a routed database, a GDS and a whole sign-off run, but its detailed routing stopped after the first pass, which left 6,338 violations, nearly all in the middle of the north spine, so its routing, LVS and DRC checks fail. Its timing passes in function mode at every corner, flat timing through the hierarchy passes at both corners, and the scan chains shift. The open items, with their figures and causes, stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -52,6 +52,10 @@ This is what CI runs (`.ci/run`, about 12 minutes on 8 threads). It checks the l
 
     make DESIGN=tr_tile finish views     # tile to GDS and its views for the top
     make DESIGN=oncilla_tr place         # top against the tile's views
+
+`ROUTE_ITERATIONS` names the detailed router's last pass, counted from 0 (default 64). Each pass visits the whole die, about 67 minutes at the top on 12 threads, so the top's first routed database was taken after one pass:
+
+    make DESIGN=oncilla_tr ROUTE_ITERATIONS=0 finish
 
 Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole build elsewhere, such as `make DESIGN=tr_tile BUILD_ROOT=build/r4 finish views`.
 
