@@ -57,7 +57,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With the top's registers 230 ps ahead of the tiles', the 0 ps minimum input delay on the equalizer bus left about 200 ps of hold on each of 4,097 bits, about 20,000 cells.
      - moderate
      - The matched leaf of DR-7 puts the mean at the tile registers, which leaves about one hold buffer a bit, budgeted in the tile area. The 0 ps minimum stays.
-     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs. The tile took 1,230 hold buffers, almost all on its ports (run tile-r2). The top's repair stopped at its buffer limit after 3,809 (run top-p1), which is still open.
+     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs. The tile took 1,230 hold buffers, almost all on its ports (run tile-r2). The top's repair stopped at its buffer limit after 3,809 (run top-p1); with the delay cells freed it completes, with 7,325 hold cells at the top and 1,330 in each tile (runs top-r3, tile-r4).
    * - DR-10
      - A 47.5 um tile is 879.6 sites and a 52.5 um pitch is 1,093.75 M5 tracks, so three tile slices in four fall off the top's M5 tracks.
      - minor

@@ -146,3 +146,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 
      - registers' estimated arrival 206 ps against 166 ps
      - tile-g1.rst
+   * - top-r3
+     - oncilla_tr
+     - on tile-r4's views, from global placement: built ``eq_valid`` line, resistance-aware global routing, one routing pass, GDS, whole sign-off (FAIL)
+     - +39.4 (sign-off, func); flat +11.2
+     - 0.0
+     - +8.4 (sign-off, func FF), -74.6 (shift, reset pins); flat +5.7 (fast); 7,325 hold cells
+     - 0 (global routing)
+     - 6,338 after the first pass; 612 DRC markers at sign-off
+     - 23,731 top cells, 75.7% of the top's rows
+     - top-r3.rst
+   * - tile-r5
+     - tr_tile
+     - committed flow from the floorplan: resistance-aware global routing and the hold ECO; no sign-off
+     - +8.7 after the ECO (flow)
+     - 0.0 (flow)
+     - +0.5 (flow); 1,232 + 93 hold cells
+     - 0
+     - 0 (router)
+     - 58.5% of the core with taps
+     - tile-r5.rst

@@ -51,3 +51,60 @@ In the spine, 1,530 markers are M4 spacing between a signal and VDD or VSS, the 
 
 Sign-off
 --------
+
+The whole run (``--record``) took 63 minutes with 12 jobs, most of it the DRC deck over 282 windows. It read the pending list of before the run, so every failure counts::
+
+    SIGNOFF FAIL oncilla_tr (not signed off): 21 passed; failed: gatesim, crossings, routing, drc, lvs, slack, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, placement, macros, grid, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions, goals.
+
+========================================  ====================================================================
+Figure (sign-off)                         top-r3
+========================================  ====================================================================
+setup, func, SS                           +39.4 ps (``capture_result[288]`` to ``gen_partial[0].sum_q[16]``)
+hold, func, FF                            +8.4 ps (``u_loop_filter.u[19]`` to ``integ[27]``, scan input)
+hold, shift, FF                           -74.6 ps (``cfg_rst_n`` to the fabric synchronizer's first stage), 18 endpoints
+clock port skew, clk, SS                  9.7 ps against 50 ps
+IR drop                                   VDD 0.759%, VSS 1.221% against 2%
+power, workload, TT                       124.3 mW (117.6 mW of it the tiles' own runs)
+routing check                             4 of 41 items pass
+DRC deck                                  612 markers in 18 rules, all in the spine's middle
+LVS (traced to pins)                      354 shorts
+========================================  ====================================================================
+
+The failures and what they call for:
+
+- routing, drc, lvs: the violations of the single routing pass. The spine's middle needs fewer cells per row or more rows, and fewer grid landings on M4, before more passes are worth their time.
+- electrical: 16 scan-enable pins of ``gen_partial[0].sum_q`` at 0.350 to 0.369 ns of slew against 0.32 ns, on a ``scan_en`` net that the flow times with a false setup path and so never repairs.
+- slack: shift-mode hold from the reset pins only. ``constraints/oncilla_tr/shift.sdc`` now drops those hold checks, as func does, with its reason; not yet checked by a run.
+- crossings: the configuration link had no entries (now listed in ``signoff/oncilla_tr.toml``, not yet checked), and chain 65 ended on ``u_reset_compute.u_sync.stage1_reg``, since the stitching looked for a second stage called ``stage2_reg``, which synthesis renames after its output net. The stitching now finds all five pairs by connection (tried on top-r3's global-placement database).
+- gatesim: every run stops at the first edge on the tile RTL's assertion ``root_gate_closes``. The top's netlist simulation runs the tiles from their RTL with random starting states, and the assertion is disabled only while ``tile_reset`` is 1, so it fires before the first reset reaches the tiles. The bench on RTL passes. The assertion must wait for the first reset, which is an RTL change for the next build of both levels.
+- levels: the tile's own run is OPEN on its control mutants.
+
+Project checks
+--------------
+
+Flat timing through the hierarchy, with top-r3's and tile-r4's sign-off netlists and parasitics (``make check_flat_timing SIGNOFF_ROOT=build/signoff``)::
+
+    clk: insertion 455.5 ps, skew 79.4 ps over 20852 registers (limits 595, 100)      (slow)
+      top                      2820 registers,  376.1 to  445.7 ps
+      gen_tile[15].u_tile      1127 registers,  409.6 to  437.9 ps
+    tile  0 u_input_gate enable slack 89.3 ps
+    tile 15 u_input_gate enable slack 115.6 ps
+    setup WNS 11.2 ps, TNS 0.0 ps; hold WNS 23.9 ps, TNS 0.0 ps
+    PASS flat_timing slow
+    clk: insertion 309.7 ps, skew 58.9 ps over 20852 registers (limits 595, 100)      (fast)
+    setup WNS 264.1 ps, TNS 0.0 ps; hold WNS 5.7 ps, TNS 0.0 ps
+    PASS flat_timing fast
+
+The shift simulation on the final databases of top-r3 and tile-r4 (``BUILD_ROOT=build/r4 checks/scan_shift.sh oncilla_tr final``)::
+
+    68 chains, 21005 flops shifted, 21005 scan flops in the netlist
+    SCAN PASS
+
+The SLVT share of the whole block (``make check_vt_share BUILD_ROOT=build/r4``)::
+
+    tr_tile: 2984 SLVT of 29633 cells each
+    PASS vt_share: 47837 SLVT of 497843 cells, 9.6%, limit 35%
+
+Hold cells (DR-9): 7,325 at the top (7,317 in the tree stage, 8 after global routing), most of them HB4xp67 delay cells on the equalizer bits, and 1,330 in each tile (tile-r4: 1,232 in the tree stage, 98 after global routing).
