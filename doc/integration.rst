@@ -81,4 +81,4 @@ None of these views is kept in the repository.
 Status
 ======
 
-The tile has passed a whole sign-off run except its control mutants (run tile-r4). The top has been built through its clock tree on the tile's views, but it is not routed yet (runs top-r1 and top-r2). The clock insertion delay, skew and power figures through the whole block in these notes are therefore still budgets and estimates, not measured results.
+The tile has passed a whole sign-off run except its control mutants (run tile-r4). The top has a routed database, a GDS and a whole sign-off run on the tile's views (run top-r3), but its routing stopped after the first pass, so its routing, DRC and LVS checks fail, and it is not signed off. Flat timing through the hierarchy (top-r3 with tile-r4) gives 455.5 ps of clock insertion and 79.4 ps of skew at the slow corner, and passes setup and hold at both corners. Idle power against full load has not been measured on the final netlists yet, so the idle figures in these notes are still the plan's.

@@ -451,7 +451,7 @@ The tile's budgets are the top's budget at the same signal plus the run across t
 
 The 0 ps minimum is safe at every tile port, because each path from the top into a tile or back starts at a register clocked with the tile's or at the equalizer port, and adds wire and buffers to that.
 
-The ``eq_valid`` line must average about 0.6 ps/um to meet 250 ps, faster than the LVT-repeated figure above, so it gets SLVT repeaters like the trunk. The top's global-placement stage builds it (``flow/oncilla_tr/lines.tcl``): the port buffer and eight SLVT BUFx16f repeaters in the strip's top row, one under every second tile's pin, fixed and kept from repair. Global routing lays the most critical 1% of nets on the least resistive layers (M6 and M7 have a quarter of M2's resistance a micrometre). On top-r2's tree database, with wires estimated from global routing, the placer's line, before repair, gave tile 15 -55 ps, the built line -29.4 ps, and the built line on low-resistance layers +115.9 ps; no full run has used the line yet. The tile's own path from this pin to the input-stage gate is a few micrometres long but crosses a port buffer, an inverter and a NAND2 to the gate, about 100 ps at the slow corner, and the gate is clocked about 40 ps after the pin, so the tile view asks for ``eq_valid`` 159 ps before the clock pin (tile-r4). If flat timing shows that the line needs more, the split moves toward the top and the tile's logic is unchanged. The clock-gating checks on the input-stage gates of tiles 0, 7, 8 and 15 in flat timing are the final test of this path.
+The ``eq_valid`` line must average about 0.6 ps/um to meet 250 ps, faster than the LVT-repeated figure above, so it gets SLVT repeaters like the trunk. The top's global-placement stage builds it (``flow/oncilla_tr/lines.tcl``): the port buffer and eight SLVT BUFx16f repeaters in the strip's top row, one under every second tile's pin, fixed and kept from repair. Global routing lays the most critical 1% of nets on the least resistive layers (M6 and M7 have a quarter of M2's resistance a micrometre). On top-r2's tree database, with wires estimated from global routing, the placer's line, before repair, gave tile 15 -55 ps, the built line -29.4 ps, and the built line on low-resistance layers +115.9 ps. In top-r3, the first run with the line, flat timing on the sign-off netlists gave the input-stage gates +89.3 ps (tile 0) to +240.9 ps (tile 7) of enable slack at the slow corner. The tile's own path from this pin to the input-stage gate is a few micrometres long but crosses a port buffer, an inverter and a NAND2 to the gate, about 100 ps at the slow corner, and the gate is clocked about 40 ps after the pin, so the tile view asks for ``eq_valid`` 159 ps before the clock pin (tile-r4). If flat timing shows that the line needs more, the split moves toward the top and the tile's logic is unchanged. The clock-gating checks on the input-stage gates of tiles 0, 7, 8 and 15 in flat timing are the final test of this path.
 
 
 Power grid and IR drop

@@ -1,6 +1,6 @@
 # oncilla-tr
 
-oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 16,000 cells), which holds the loop, the configuration link, the lock monitor and the trace.
+oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 24,000 cells), which holds the loop, the configuration link, the lock monitor and the trace.
 
 ![The routed top with its sixteen tiles, run top-r3](runs/oncilla_tr-r3-route.png)
 
@@ -10,18 +10,19 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +11.5 ps at sign-off. Top +1.2 ps after its tree (flow, estimated wires), -10.0 ps on `eq_valid` at tile 15 after global routing | tile-r4, top-r2 |
-| Hold at SS and FF | slack >= 0 | tile +4.3 ps at sign-off (FF). Top +10.0 ps after repair with 7,320 hold cells (flow) | tile-r4, top-r2 |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +11.5 ps at sign-off. Top +39.4 ps at sign-off (func, on the tile's views); +11.2 ps flat through the hierarchy | tile-r4, top-r3 |
+| Hold at SS and FF | slack >= 0 | tile +4.3 ps at sign-off (FF). Top +8.4 ps in func (FF) and -74.6 ps in shift from the reset pins (pending); +5.7 ps flat (FF) | tile-r4, top-r3 |
 | Throughput | 128 symbols per polarization per cycle | 128 | bench, workload run |
 | Equalizer bus to phase code | at most 16 cycles | 12 | bench, workload run |
-| Clock insertion delay, whole block | at most 595 ps | not measured flat yet. Tile 130 ps mean at sign-off; top registers 384 to 444 ps and tile clock pins 311 to 318 ps at the slow corner on estimated wires | tile-r4, top-c2 |
-| Clock skew, whole block | at most 100 ps | not measured flat yet. Tile 25.5 ps at sign-off; top registers within 60 ps on estimated wires | tile-r4, top-c2 |
-| Idle power against full load | at most 15% | not measured yet | |
-| SLVT share of cells | at most 35% | tile 10.2%, top 0.4% after its tree | tile-r4, top-r1 |
+| Clock insertion delay, whole block | at most 595 ps | 455.5 ps flat at the slow corner, 309.7 ps at the fast one | top-r3 on tile-r4 |
+| Clock skew, whole block | at most 100 ps | 79.4 ps flat over 20,852 registers at the slow corner, 58.9 ps at the fast one | top-r3 on tile-r4 |
+| Idle power against full load | at most 15% | not measured: the run on the final netlists did not finish in the session | |
+| SLVT share of cells | at most 35% | 9.6% of the whole block (tile 10.2%, top 0.4%) | tile-r4, top-r3 |
 | Tile utilization | 58% | 58.0% routed | tile-r4 |
-| Channels between tiles | at most 12 um | 5.184 um (floorplan check) | top-r2 |
-| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.210%; top not measured | tile-r4 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed within M2 to M6, sign-off routing check passed | tile-r4 |
+| Channels between tiles | at most 12 um | 5.184 um (floorplan check) | top-r3 |
+| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.210%; top 1.221% (VSS), 0.759% (VDD) | tile-r4, top-r3 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed clean within M2 to M6; top routed within M2 to M7 after one pass, with 6,338 router violations and 612 DRC markers (pending) | tile-r4, top-r3 |
+| Power, workload at TT | no limit; the full-load side of the idle ratio | 124.3 mW, of which 117.6 mW the sixteen tiles | top-r3 |
 
 Figures come from the runs named, recorded in `runs/`. The RTL is frozen (see below), and the outline is 873.504 x 157.68 um with tiles of 47.52 x 132.3 um.
 
