@@ -81,6 +81,8 @@ The failures and what they call for:
 - gatesim: every run stops at the first edge on the tile RTL's assertion ``root_gate_closes``. The top's netlist simulation runs the tiles from their RTL with random starting states, and the assertion is disabled only while ``tile_reset`` is 1, so it fires before the first reset reaches the tiles. The bench on RTL passes. The assertion must wait for the first reset, which is an RTL change for the next build of both levels.
 - levels: the tile's own run is OPEN on its control mutants.
 
+After the run, with the new crossing entries and the shift-mode exception and on the same layout, ``signoff run --only crossings,slack,...`` (``build/so_top_fix``) accepted the configuration link's crossings (5 of 6 items; the chain end on the first stage remains) and passed every setup, hold and pulse-width item of both modes at every corner (30 items; the 31st only asked for the pending row on slack to be removed, which it was).
+
 Project checks
 --------------
 
