@@ -76,12 +76,12 @@ The failures and what they call for:
 
 - routing, drc, lvs: the violations of the single routing pass. The spine's middle needs fewer cells per row or more rows, and fewer grid landings on M4, before more passes are worth their time.
 - electrical: 16 scan-enable pins of ``gen_partial[0].sum_q`` at 0.350 to 0.369 ns of slew against 0.32 ns, on a ``scan_en`` net that the flow times with a false setup path and so never repairs.
-- slack: shift-mode hold from the reset pins only. ``constraints/oncilla_tr/shift.sdc`` now drops those hold checks, as func does, with its reason; not yet checked by a run.
+- slack: shift-mode hold from the reset pins only. Two fixes in the shift constraints were tried on this layout and dropped: hold cut alone passed slack but fails the constraint check (an input with hold cut needs a max delay, ``build/so_top_fix``), and a 1 ns max delay, the limit for max delays, fails shift setup by 2.4 ns on the reset's fan-out through the synchronizer bypass (``build/so_top_fix3``). The shift constraints are unchanged, and the item stays open.
 - crossings: the configuration link had no entries (now listed in ``signoff/oncilla_tr.toml``, not yet checked), and chain 65 ended on ``u_reset_compute.u_sync.stage1_reg``, since the stitching looked for a second stage called ``stage2_reg``, which synthesis renames after its output net. The stitching now finds all five pairs by connection (tried on top-r3's global-placement database).
 - gatesim: every run stops at the first edge on the tile RTL's assertion ``root_gate_closes``. The top's netlist simulation runs the tiles from their RTL with random starting states, and the assertion is disabled only while ``tile_reset`` is 1, so it fires before the first reset reaches the tiles. The bench on RTL passes. The assertion must wait for the first reset, which is an RTL change for the next build of both levels.
 - levels: the tile's own run is OPEN on its control mutants.
 
-After the run, with the new crossing entries and the shift-mode exception and on the same layout, ``signoff run --only crossings,slack,...`` (``build/so_top_fix``) accepted the configuration link's crossings (5 of 6 items; the chain end on the first stage remains) and passed every setup, hold and pulse-width item of both modes at every corner (30 items; the 31st only asked for the pending row on slack to be removed, which it was).
+After the run, with the new crossing entries and on the same layout, ``signoff run --only crossings,...`` (``build/so_top_fix``) accepted the configuration link's crossings (5 of 6 items; the chain end on the first stage remains).
 
 Project checks
 --------------
@@ -110,3 +110,10 @@ The SLVT share of the whole block (``make check_vt_share BUILD_ROOT=build/r4``):
     PASS vt_share: 47837 SLVT of 497843 cells, 9.6%, limit 35%
 
 Hold cells (DR-9): 7,325 at the top (7,317 in the tree stage, 8 after global routing), most of them HB4xp67 delay cells on the equalizer bits, and 1,330 in each tile (tile-r4: 1,232 in the tree stage, 98 after global routing).
+
+Idle against full-load power on the final netlists with typical parasitics (``SIGNOFF_ROOT=build/signoff BUILD_ROOT=build/r4 checks/idle_power.sh``) built the netlist simulation and passed the workload run (``BENCH PASS``), but OpenSTA's ``read_vcd`` stopped on the full-load window's 4.7 GB activity file::
+
+    Error: stoll
+    FAIL idle_power: see build/checks/idle_power/power.log
+
+so there is no idle figure yet.

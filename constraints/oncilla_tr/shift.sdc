@@ -61,13 +61,3 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks 
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-
-# RESETS
-# Shift only moves the chains, and the tester holds rst_n and cfg_rst_n still through
-# it, so a reset pin launches nothing that a shift edge could capture. As in func, the
-# pins are taken as asynchronous: their paths are bounded to one compute period, as in
-# func, and their hold checks are dropped.
-# (Top-r3's first sign-off run found the pins' paths into the synchronizers' first
-# stages and the fabric's reset logic short by up to 75 ps of hold at FF.)
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

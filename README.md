@@ -16,7 +16,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 | Equalizer bus to phase code | at most 16 cycles | 12 | bench, workload run |
 | Clock insertion delay, whole block | at most 595 ps | 455.5 ps flat at the slow corner, 309.7 ps at the fast one | top-r3 on tile-r4 |
 | Clock skew, whole block | at most 100 ps | 79.4 ps flat over 20,852 registers at the slow corner, 58.9 ps at the fast one | top-r3 on tile-r4 |
-| Idle power against full load | at most 15% | not measured: the run on the final netlists did not finish in the session | |
+| Idle power against full load | at most 15% | not measured: on the final netlists the workload run passed, but reading its 4.7 GB activity file failed (pending) | top-r3 |
 | SLVT share of cells | at most 35% | 9.6% of the whole block (tile 10.2%, top 0.4%) | tile-r4, top-r3 |
 | Tile utilization | 58% | 58.0% routed | tile-r4 |
 | Channels between tiles | at most 12 um | 5.184 um (floorplan check) | top-r3 |
