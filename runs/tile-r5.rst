@@ -1,7 +1,7 @@
 tile-r5: the tile by the committed flow, with resistance-aware global routing and the hold ECO
 ===============================================================================================
 
-tile-r5 rebuilt the tile from its floorplan by the committed flow at the end of the session (``make DESIGN=tr_tile BUILD_ROOT=build/r5 THREADS=3 views``), to try the routing stage's resistance-aware global routing and the ECO stage's hold step on the tile. Its floorplan and placement were rebuilt because the shared flow scripts had changed since tile-r4; the tree stage gave the same sizing as tile-r4 (every level sized for 163.7 to 167.8 ps). No sign-off run was made on it, and the top was not built on its views.
+tile-r5 rebuilt the tile from its floorplan by the committed flow at the end of the session (``make DESIGN=tr_tile BUILD_ROOT=build/r5 THREADS=3 views``), to try the routing stage's resistance-aware global routing and the ECO stage's hold step on the tile. Its floorplan and placement were rebuilt because the common flow scripts had changed since tile-r4; the tree stage gave the same sizing as tile-r4 (every level sized for 163.7 to 167.8 ps). No sign-off run was made on it, and the top was not built on its views.
 
 ::
 
