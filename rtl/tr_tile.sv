@@ -181,8 +181,19 @@ module tr_tile #(
   assign scan_out = '0;
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Registers start in any state at power-up, so the check waits for the first reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (tile_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The root gate must close by the sixth cycle of eq_valid low.
-  root_gate_closes: assert property (@(posedge clk) disable iff (tile_reset)
+  root_gate_closes: assert property (@(posedge clk) disable iff (tile_reset || !reset_seen)
     !root_enable || eq_valid || $past(eq_valid, 1) || $past(eq_valid, 2) || $past(eq_valid, 3) || $past(eq_valid, 4) || $past(eq_valid, 5));
+`endif
 
 endmodule
