@@ -39,8 +39,8 @@ $(MACRO_GDS) &:
 # A stage reruns when the content of its inputs changes. Its hash file is
 # rewritten only then, and the stage's database depends on that file.
 COMMON := flow/platform.tcl flow/$(DESIGN)/config.tcl
-OPENROAD_COMMON := $(COMMON) flow/common.tcl $(FLOW_SDC) $(MACRO_LIBS)
 level_scripts = $(wildcard $(addprefix flow/$(DESIGN)/,$(1)))
+OPENROAD_COMMON := $(COMMON) flow/common.tcl $(call level_scripts,flow_constraints.tcl) $(FLOW_SDC) $(MACRO_LIBS)
 
 synth_INPUTS := flow/synth.tcl flow/abc.script $(COMMON) $(RTL_FILES) $(filter %_slow.lib,$(MACRO_LIBS))
 floorplan_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \

@@ -37,11 +37,15 @@ proc read_constraints {file} {
 # The flow times shift and capture together, so the scan enable stays free here
 # and the sign-off modes hold it by case analysis. Setup from the scan enable itself
 # is dropped, because sign-off never times it and its fanout of every scan flop
-# would otherwise be repaired for a 1 ns cycle.
+# would otherwise be repaired for a 1 ns cycle. A level may add to this for checks of
+# other modes that func leaves out.
 proc read_flow_constraints {} {
   read_constraints $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  if {[file exists flow/$::design/flow_constraints.tcl]} {
+    source flow/$::design/flow_constraints.tcl
+  }
 }
 
 # HOLD REPAIR

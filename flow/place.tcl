@@ -8,7 +8,13 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+# A level may keep a slew margin for long nets whose extracted slew comes out above
+# the estimate.
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100 -verbose

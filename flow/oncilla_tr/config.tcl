@@ -18,4 +18,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the top's logic packed to 76% over tiles 6 to 9 and left 5,900 routing
+# violations there after the first pass (top-r3), with the south strip at 20%.
+set place_density 0.45
+# A scan_en branch of 112 um came out at 0.37 ns of slew after extraction against
+# the 0.32 ns limit (top-r3).
+set repair_slew_margin 20
