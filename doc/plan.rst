@@ -487,3 +487,7 @@ RTL freeze
 ==========
 
 The RTL is frozen as of runs tile-r4 and top-r1. The last change before the freeze gave stage 7 a clock gate per tile and stage 8 one per group of four tiles, after the top's clock-tree stage stopped in hold repair at a capture register (RSZ-0060, worst -279.6 ps). A later RTL change needs a reason from a report, a review or a failing test, and takes the outline above as fixed.
+
+Changes since the freeze:
+
+* The tile's assertion ``root_gate_closes`` waits for the first tile reset. In top-r3's netlist simulation the tiles run from their RTL with random starting states, and the assertion fired at the first edge, before any reset had reached them. The change is outside synthesis, and the tile's synthesized netlist is unchanged.

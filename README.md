@@ -69,3 +69,5 @@ This rebuilds both levels to GDS (the tile with its views first), runs `signoff 
 ## RTL freeze
 
 The RTL is frozen. The last change gave the adder tree's stage 7 a clock gate per tile and stage 8 one per group of four tiles, because the top's clock-tree stage stopped in hold repair with its worst endpoint at a capture register (`RSZ-0060`, -279.6 ps, record `runs/top-c1.rst`). The outline that the tile's 58% and the plan give is 873.504 x 157.68 um. A later RTL change needs a reason from a report, a review or a failing test.
+
+Since the freeze, the tile's assertion `root_gate_closes` waits for the first reset, because top-r3's netlist simulation, which runs the tiles from their RTL with random starting states, stopped on it at the first edge. The synthesized netlist is unchanged.
