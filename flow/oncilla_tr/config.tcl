@@ -18,9 +18,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # PLACEMENT
-# At 0.60 the top's logic packed to 76% over tiles 6 to 9 and left 5,900 routing
-# violations there after the first pass (top-r3), with the south strip at 20%.
-set place_density 0.45
+# At 0.45 the top's logic spread over 250 um of the spine, and its latest register
+# came 120 ps after top-r3's, beyond what the tree's balancing can match (top-r4a).
+set place_density 0.60
 # A scan_en branch of 112 um came out at 0.37 ns of slew after extraction against
 # the 0.32 ns limit (top-r3).
 set repair_slew_margin 20
