@@ -166,3 +166,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router)
      - 58.5% of the core with taps
      - tile-r5.rst
+   * - top-r4a
+     - oncilla_tr
+     - on tile-r4's views, placement density 0.45 for the spine: stopped in the tree stage (balancing)
+     - 0.0 (placement)
+     - 0.0
+     - 
+     - 
+     - 
+     - spine peak 45% against 58% in top-r3; latest top register 567.2 ps against 446.3 ps
+     - top-r4a.rst
