@@ -31,7 +31,7 @@ echo "NOTE idle_power: $note"
 checks/cell_models.sh $build/cells.v
 verilator --binary --timing --trace --trace-underscore -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --x-initial unique \
-  --timescale 1ns/1ps --top-module idle_power_tb -Mdir $build/obj \
+  --timescale 1ns/1ps --top-module idle_power_tb -Mdir $build/obj checks/idle_power.vlt \
   $build/cells.v tb/cells/ICGx2_ASAP7_75t_L.v $TILE_NETLIST $TOP_NETLIST \
   tb/oncilla_tr_tb_pkg.sv tb/oncilla_tr_tb.sv checks/idle_power_tb.sv > $build/verilator.log 2>&1
 
