@@ -176,3 +176,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 
      - spine peak 45% against 58% in top-r3; latest top register 567.2 ps against 446.3 ps
      - top-r4a.rst
+   * - tile-r6
+     - tr_tile
+     - rebuilt from synthesis by the committed flow, GDS, views, whole sign-off (OPEN: control mutants)
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,232 + 93 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells, 58.0% of the core
+     - tile-r6.rst
