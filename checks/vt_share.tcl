@@ -1,14 +1,17 @@
 set limit 0.35
 
 # Standard cells of a block by flavour, taps, fillers and decaps aside. Hardened
-# blocks count with every instance, from their own database of the same stage.
+# blocks count with every instance, from their own database of the same stage in
+# the same build.
+set build_root [file dirname [file dirname $::env(ODB)]]
+
 proc count_cells {block stage} {
   set counts [dict create cells 0 slvt 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master getType] eq "BLOCK"} {
-      set file build/$name/$stage
+      set file $::build_root/$name/$stage
       if {![file exists $file]} {
         puts "FAIL vt_share: $file is missing for [$inst getName]"
         exit 1

@@ -96,6 +96,50 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$round_swaps == 0} break
 }
 utl::info FLW 144 "ECO: $slowed cells moved to LVT for hold"
+
+# MAX SLEW BY VT SWAP
+# The flow repairs slew on placement wires only, and a routed net can come out over
+# the limit (top-r4: a BUFx2 of the configuration broadcast to tiles 12 to 15 at
+# 342.6 ps against 320 ps). The driver moves to SLVT, whose output is sharper on the
+# same footprint, unless hold through it then falls below the hold margin.
+proc max_slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc worst_hold_through {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach path_end [find_timing_paths -path_delay min -through $pin] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+set sharpened 0
+foreach pin [max_slew_violators] {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  set master [get_property $cell ref_name]
+  if {![string match *$lvt_tag $master]} continue
+  set faster [get_lib_cells -quiet */[regsub "$lvt_tag\$" $master $slvt_tag]]
+  if {[llength $faster] == 0} continue
+  replace_cell $cell [lindex $faster 0]
+  if {[worst_hold_through $cell] < $hold_margin} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    continue
+  }
+  incr sharpened
+}
+utl::info FLW 145 "ECO: $sharpened slew drivers moved to SLVT, [llength [max_slew_violators]] pins over the slew limit left"
 write_stage eco
 
 # REPORTS
