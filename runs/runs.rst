@@ -186,3 +186,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0
      - 3,629 um2 of cells, 58.0% of the core
      - tile-r6.rst
+   * - top-r4
+     - oncilla_tr
+     - on tile-r6's views, from synthesis: detailed routing to the router's end (five passes, 3 h 22 min), GDS; sign-off cut off in DRC
+     - +13.1 routed (flow); flat +8.6
+     - 0.0
+     - +5.3 routed (flow); flat +3.8 (fast); 7,528 + 11 hold cells
+     - 0 (global routing)
+     - 0 (router); DRC deck not reported
+     - 23,923 top cells, 75.8% of the top's rows
+     - top-r4.rst
