@@ -2,26 +2,26 @@
 
 oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 24,000 cells), which holds the loop, the configuration link, the lock monitor and the trace.
 
-![The routed top with its sixteen tiles, run top-r3](runs/oncilla_tr-r3-route.png)
+![The routed top with its sixteen tiles, run top-r4](runs/oncilla_tr-r4-route.png)
 
-**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r4). The top (run top-r3, on tile-r4's views) has a routed database, a GDS and a whole sign-off run, but its detailed routing stopped after the first pass, which left 6,338 violations, nearly all in the middle of the north spine, so its routing, LVS and DRC checks fail. Its timing passes in function mode at every corner, flat timing through the hierarchy passes at both corners, and the scan chains shift. The open items, with their figures and causes, stand in `signoff/pending`.
+**The design is not signed off.** The tile has passed a whole `signoff run` except its control mutants (SIGNOFF OPEN, run tile-r6). The top's last complete build (run top-r4, on tile-r6's views) routed to the router's end with no violations and has a GDS; its whole sign-off run was cut off in the DRC check, after every other item that had reported had passed except one pin over the slew limit, which the ECO stage now repairs. Flat timing through the hierarchy passes at both corners, the scan chains shift and the SLVT share is within its limit. The open items, with their figures and causes, stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +11.5 ps at sign-off. Top +39.4 ps at sign-off (func, on the tile's views); +11.2 ps flat through the hierarchy | tile-r4, top-r3 |
-| Hold at SS and FF | slack >= 0 | tile +4.3 ps at sign-off (FF). Top +8.4 ps in func (FF) and -74.6 ps in shift from the reset pins (pending); +5.7 ps flat (FF) | tile-r4, top-r3 |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +8.7 ps at sign-off. Top +13.1 ps routed (flow); +8.6 ps flat through the hierarchy | tile-r6, top-r4 |
+| Hold at SS and FF | slack >= 0 | tile +5.0 ps at sign-off (FF). Top +5.3 ps routed (flow), and sign-off's slack check passed in both modes; +3.8 ps flat (FF) | tile-r6, top-r4 |
 | Throughput | 128 symbols per polarization per cycle | 128 | bench, workload run |
 | Equalizer bus to phase code | at most 16 cycles | 12 | bench, workload run |
-| Clock insertion delay, whole block | at most 595 ps | 455.5 ps flat at the slow corner, 309.7 ps at the fast one | top-r3 on tile-r4 |
-| Clock skew, whole block | at most 100 ps | 79.4 ps flat over 20,852 registers at the slow corner, 58.9 ps at the fast one | top-r3 on tile-r4 |
-| Idle power against full load | at most 15% | not measured: on the final netlists the workload run passed, but reading its 4.7 GB activity file failed (pending) | top-r3 |
-| SLVT share of cells | at most 35% | 9.6% of the whole block (tile 10.2%, top 0.4%) | tile-r4, top-r3 |
-| Tile utilization | 58% | 58.0% routed | tile-r4 |
+| Clock insertion delay, whole block | at most 595 ps | 461.1 ps flat at the slow corner, 313.6 ps at the fast one | top-r4 on tile-r6 |
+| Clock skew, whole block | at most 100 ps | 78.4 ps flat over 20,852 registers at the slow corner, 60.4 ps at the fast one | top-r4 on tile-r6 |
+| Idle power against full load | at most 15% | not measured on the final netlists (the run was cut off with the machine); 0.7% on the synthesized netlists, without clock trees or wires | top-r4 |
+| SLVT share of cells | at most 35% | 9.6% of the whole block (48,240 of 500,403 cells) | tile-r6, top-r4 |
+| Tile utilization | 58% | 58.0% routed | tile-r6 |
 | Channels between tiles | at most 12 um | 5.184 um (floorplan check) | top-r3 |
-| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.210%; top 1.221% (VSS), 0.759% (VDD) | tile-r4, top-r3 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed clean within M2 to M6; top routed within M2 to M7 after one pass, with 6,338 router violations and 612 DRC markers (pending) | tile-r4, top-r3 |
+| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.211%; top passed sign-off's ir check | tile-r6, top-r4 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed clean within M2 to M6; top routed with no router violations in five passes (3 h 22 min on 12 threads); the deck's DRC at the top not yet reported | tile-r6, top-r4 |
 | Power, workload at TT | no limit; the full-load side of the idle ratio | 124.3 mW, of which 117.6 mW the sixteen tiles | top-r3 |
 
 Figures come from the runs named, recorded in `runs/`. The RTL is frozen (see below), and the outline is 873.504 x 157.68 um with tiles of 47.52 x 132.3 um.
@@ -52,11 +52,9 @@ This is what CI runs (`.ci/run`, about 12 minutes on 8 threads). It checks the l
 ## Build
 
     make DESIGN=tr_tile finish views     # tile to GDS and its views for the top
-    make DESIGN=oncilla_tr place         # top against the tile's views
+    make DESIGN=oncilla_tr finish        # top to GDS on the tile's views
 
-`ROUTE_ITERATIONS` names the detailed router's last pass, counted from 0 (default 64). Each pass visits the whole die, about 67 minutes at the top on 12 threads, so the top's first routed database was taken after one pass:
-
-    make DESIGN=oncilla_tr ROUTE_ITERATIONS=0 finish
+The top's detailed routing runs to the router's own end: in top-r4 it took five passes and 3 h 22 min on 12 threads, with the violations of the early passes in the middle of the north spine. `ROUTE_ITERATIONS` names the router's last pass, counted from 0 (default 64), for a shorter trial. `THREADS` pins the thread count (default 8; runs repeat exactly only at a fixed count).
 
 Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole build elsewhere, such as `make DESIGN=tr_tile BUILD_ROOT=build/r4 finish views`.
 
