@@ -483,6 +483,11 @@ Test cases
 Before edge k the testbench drives ``eq_valid`` and ``eq_data`` from line k of the run, so the tiles register that block at edge k, and after edge k ``phase_code`` must equal the line's third field. A run starts after a compute reset, followed by the writes of its config file. ``eq_valid`` stays low from the reset until edge 0 and for at least 16 cycles after the last write has completed, so at edge 0 the pipeline is empty, the hold is released and the loop registers are 0 or the loaded values. A block on line k first shows on line k+11.
 
 
+Tile bench
+----------
+
+The top's bench sees a tile's ``result`` only through the adder tree, which captures it in valid cycles, so a fault that changes ``result`` only outside valid cycles does not reach a top port. ``tb/tr_tile_tb.sv`` drives one tile on its own ports and reads ``result`` in every cycle, against two rules of the clock gating above. Between valid blocks, outside the reset window, ``result`` holds. In the reset window every gate is open, so the pipeline loads at every edge: a block on the bus before the edge after ``tile_reset`` rises, or any later edge of the window, is in ``result`` five edges later, equal to that block's result in normal operation. The bench compares each result with the tile's own result for the same block outside reset, so it needs no arithmetic model; the top's bench checks the arithmetic against the model. Configuration stays constant in this bench, since the interface specification leaves the blocks around a configuration change unchecked. The sign-off configuration of the tile runs it as an extra bench (``test=reset_flush``).
+
 RTL freeze
 ==========
 
