@@ -196,3 +196,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router); DRC deck not reported
      - 23,923 top cells, 75.8% of the top's rows
      - top-r4.rst
+   * - tile-r7
+     - tr_tile
+     - tile-r6 repeated on a new machine, with the tile bench: whole sign-off, SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,232 + 93 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells, 58.0% of the core
+     - tile-r7.rst

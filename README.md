@@ -33,7 +33,7 @@ Figures come from the runs named, recorded in `runs/`. The RTL is frozen (see be
 | `doc/` | specification (`plan.rst`), interface specification, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact NumPy model and the generator of `tests/cases/` |
-| `tb/` | self-checking testbench of the top, ten runs |
+| `tb/` | self-checking testbench of the top (ten runs), and the tile's own bench (`tr_tile_tb.sv`), which reads the tile's result in every cycle |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the level settings |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
