@@ -54,7 +54,7 @@ place_INPUTS := flow/place.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/
 cts_INPUTS := flow/cts.tcl flow/reports.tcl $(call level_scripts,clock_tree.tcl clock_trunk.tcl) \
   $(OPENROAD_COMMON) $(BUILD_DIR)/place.odb
 route_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/cts.odb
-eco_INPUTS := flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/route.odb
+eco_INPUTS := flow/eco.tcl flow/strap_ends.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/route.odb
 finish_INPUTS := flow/finish.tcl $(OPENROAD_COMMON) $(filter %.lef,$(MACRO_VIEWS)) $(MACRO_GDS) $(BUILD_DIR)/eco.odb
 views_INPUTS := flow/views.tcl $(VIEW_SDC) $(COMMON) flow/common.tcl $(BUILD_DIR)/$(VIEW_STAGE).odb \
   $(if $(filter route eco,$(VIEW_STAGE)),$(BUILD_DIR)/route.spef)

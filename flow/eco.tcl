@@ -140,6 +140,8 @@ foreach pin [max_slew_violators] {
   incr sharpened
 }
 utl::info FLW 145 "ECO: $sharpened slew drivers moved to SLVT, [llength [max_slew_violators]] pins over the slew limit left"
+
+source flow/strap_ends.tcl
 write_stage eco
 
 # REPORTS

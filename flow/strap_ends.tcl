@@ -1,0 +1,114 @@
+# POWER STRAP ENDS
+# Two kinds of strap end break the deck's rules and are mended on the routed grid; no
+# signal wire or cell moves (top-r5's sign-off DRC).
+# - A strap of the top's grid that ends one landing inside a hardened block, where the
+#   block's rail lies on its edge, faces the block's own M5 shapes end to end at 30 nm
+#   (M5.S.2, 40 nm). It is cut back to its last landing outside the block, and the
+#   landing stack on the edge rail goes with it.
+# - Minimum-width M5 straps meet the M6 straps through bar cuts of the strap's width,
+#   so M5 encloses a cut only along the strap. Where a strap ends at the far edge of a
+#   cut, the cut has no enclosure on two opposite sides (V5.M5.EN.1, 11 nm): the strap
+#   is extended past the cut.
+set strap_layer [[$block getTech] findLayer M5]
+set cut_enclosure [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
+set extension [expr {$cut_enclosure + 1}]
+set hard_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend hard_blocks [$inst getBBox] }
+}
+
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc remake_strap {swire strap y_min y_max} {
+  set made [odb::dbSBox_create $swire [$strap getTechLayer] [$strap xMin] $y_min [$strap xMax] $y_max \
+    [$strap getWireShapeType]]
+  odb::dbSBox_destroy $strap
+  return $made
+}
+
+set cut_back 0
+set extended 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set straps {}
+    set others {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $strap_layer && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps $box
+      } else {
+        lappend others $box
+      }
+    }
+    foreach strap $straps {
+      set x_lo [$strap xMin]
+      set x_hi [$strap xMax]
+      set on_strap {}
+      foreach box $others {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x >= $x_lo && $x <= $x_hi && [$box xMax] - [$box xMin] <= 100} { lappend on_strap $box }
+      }
+      set y_min [$strap yMin]
+      set y_max [$strap yMax]
+
+      # Ends inside a hardened block.
+      foreach outline $hard_blocks {
+        if {$x_hi <= [$outline xMin] || $x_lo >= [$outline xMax]} continue
+        if {$y_max > [$outline yMin] && $y_max < [$outline yMin] + 100 && $y_min < [$outline yMin]} {
+          set end $y_min
+          foreach box $on_strap {
+            if {[$box isVia] && [via_layers $box] eq {M4 M5} && [$box yMax] <= [$outline yMin]} {
+              set end [expr {max($end, [$box yMax])}]
+            }
+          }
+          foreach box $on_strap {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y > $end && $y <= $y_max} { odb::dbSBox_destroy $box }
+          }
+          set y_max $end
+          set strap [remake_strap $swire $strap $y_min $y_max]
+          incr cut_back
+        }
+        if {$y_min < [$outline yMax] && $y_min > [$outline yMax] - 100 && $y_max > [$outline yMax]} {
+          set end $y_max
+          foreach box $on_strap {
+            if {[$box isVia] && [via_layers $box] eq {M4 M5} && [$box yMin] >= [$outline yMax]} {
+              set end [expr {min($end, [$box yMin])}]
+            }
+          }
+          foreach box $on_strap {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y >= $y_min && $y < $end} { odb::dbSBox_destroy $box }
+          }
+          set y_min $end
+          set strap [remake_strap $swire $strap $y_min $y_max]
+          incr cut_back
+        }
+      }
+
+      # Ends on a bar cut to the M6 straps, for straps too narrow to enclose a cut across.
+      set new_min $y_min
+      set new_max $y_max
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [via_layers $box] ne {M5 M6}} continue
+        if {[$box xMin] < $x_lo || [$box xMax] > $x_hi} continue
+        if {$x_hi - $x_lo >= [$box xMax] - [$box xMin] + 2 * $cut_enclosure} continue
+        if {[$box yMax] > $y_max - $cut_enclosure && [$box yMax] <= $y_max} {
+          set new_max [expr {[$box yMax] + $extension}]
+        }
+        if {[$box yMin] < $y_min + $cut_enclosure && [$box yMin] >= $y_min} {
+          set new_min [expr {[$box yMin] - $extension}]
+        }
+      }
+      if {$new_min != $y_min || $new_max != $y_max} {
+        remake_strap $swire $strap $new_min $new_max
+        incr extended
+      }
+    }
+  }
+}
+utl::info FLW 146 "ECO: $cut_back strap ends cut back out of hardened blocks, $extended straps extended past their end cuts"
