@@ -2,9 +2,12 @@
 # Two kinds of strap end break the deck's rules and are mended on the routed grid; no
 # signal wire or cell moves (top-r5's sign-off DRC).
 # - A strap of the top's grid that ends one landing inside a hardened block, where the
-#   block's rail lies on its edge, faces the block's own M5 shapes end to end at 30 nm
-#   (M5.S.2, 40 nm). It is cut back to its last landing outside the block, and the
-#   landing stack on the edge rail goes with it.
+#   block's rail lies on its edge, can face one of the block's own M5 shapes end to end
+#   at 30 nm (M5.S.2, 40 nm). Such a strap is cut back to its last landing outside the
+#   block, and the landing stack on the edge rail goes with it. Only the straps that
+#   face a shape of the block's abstract are cut: cutting back every strap that enters
+#   a block left the rails on the blocks' edges fed only from the channels, and the top's
+#   VSS drop rose from 1.29% to 4.31% (top-r5, second sign-off run).
 # - Minimum-width M5 straps meet the M6 straps through bar cuts of the strap's width,
 #   so M5 encloses a cut only along the strap. Where a strap ends at the far edge of a
 #   cut, the cut has no enclosure on two opposite sides (V5.M5.EN.1, 11 nm): the strap
@@ -12,9 +15,34 @@
 set strap_layer [[$block getTech] findLayer M5]
 set cut_enclosure [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
 set extension [expr {$cut_enclosure + 1}]
+set end_spacing [expr {round(0.040 * [$block getDbUnitsPerMicron])}]
 set hard_blocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend hard_blocks [$inst getBBox] }
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} continue
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 147 "strap ends: [$inst getName] is placed [$inst getOrient], and only R0 is handled"
+  }
+  lassign [$inst getLocation] x0 y0
+  set shapes {}
+  foreach shape [$master getObstructions] {
+    if {[$shape getTechLayer] ne $strap_layer} continue
+    lappend shapes [list [expr {[$shape xMin] + $x0}] [expr {[$shape yMin] + $y0}] \
+      [expr {[$shape xMax] + $x0}] [expr {[$shape yMax] + $y0}]]
+  }
+  lappend hard_blocks [list [$inst getBBox] $shapes]
+}
+
+# Whether a block shape lies within the end-to-end spacing of a strap end, from y_lo
+# to y_hi, across the strap's width widened by the same spacing.
+proc faces_shape {shapes x_lo x_hi y_lo y_hi} {
+  foreach shape $shapes {
+    lassign $shape sx1 sy1 sx2 sy2
+    if {$sx2 <= $x_lo - $::end_spacing || $sx1 >= $x_hi + $::end_spacing} continue
+    if {$sy2 <= $y_lo || $sy1 >= $y_hi} continue
+    return 1
+  }
+  return 0
 }
 
 proc via_layers {box} {
@@ -56,9 +84,11 @@ foreach net_name {VDD VSS} {
       set y_max [$strap yMax]
 
       # Ends inside a hardened block.
-      foreach outline $hard_blocks {
+      foreach hard_block $hard_blocks {
+        lassign $hard_block outline shapes
         if {$x_hi <= [$outline xMin] || $x_lo >= [$outline xMax]} continue
-        if {$y_max > [$outline yMin] && $y_max < [$outline yMin] + 100 && $y_min < [$outline yMin]} {
+        if {$y_max > [$outline yMin] && $y_max < [$outline yMin] + 100 && $y_min < [$outline yMin]
+            && [faces_shape $shapes $x_lo $x_hi $y_max [expr {$y_max + $end_spacing}]]} {
           set end $y_min
           foreach box $on_strap {
             if {[$box isVia] && [via_layers $box] eq {M4 M5} && [$box yMax] <= [$outline yMin]} {
@@ -73,7 +103,8 @@ foreach net_name {VDD VSS} {
           set strap [remake_strap $swire $strap $y_min $y_max]
           incr cut_back
         }
-        if {$y_min < [$outline yMax] && $y_min > [$outline yMax] - 100 && $y_max > [$outline yMax]} {
+        if {$y_min < [$outline yMax] && $y_min > [$outline yMax] - 100 && $y_max > [$outline yMax]
+            && [faces_shape $shapes $x_lo $x_hi [expr {$y_min - $end_spacing}] $y_min]} {
           set end $y_max
           foreach box $on_strap {
             if {[$box isVia] && [via_layers $box] eq {M4 M5} && [$box yMin] >= [$outline yMax]} {
