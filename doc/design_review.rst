@@ -17,12 +17,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``eq_valid`` is high for one cycle and then low. The stage-1 valid sat behind the gate that ``eq_valid`` opens, so it never cleared, every later valid stuck, the tile repeated its last result and the root gate never closed. At power-up with ``eq_valid`` low the valid never saw a reset edge.
      - serious
      - Valid flops on an ungated branch, only data behind gates, and the reset in every gate enable.
-     - ``test=gaps`` (``eq_valid`` high for 20 cycles and low for 50, loop running, model compared every cycle). An assertion in the tile RTL (``root_gate_closes``), checked in every bench run, that each tile's root-gate enable falls within 6 cycles of ``eq_valid`` falling. Four-state reset simulation with ``eq_valid`` low (not run yet).
+     - ``test=gaps`` (``eq_valid`` high for 20 cycles and low for 50, loop running, model compared every cycle). An assertion in the tile RTL (``root_gate_closes``), checked in every bench run, that each tile's root-gate enable falls within 6 cycles of ``eq_valid`` falling. Four-state reset simulation in Icarus with ``eq_valid`` low (``make check_xprop``): 419 samples from 44.5 ns on, none with an unknown control output (``XPROP PASS``).
    * - DR-2
      - With the root gate at the tile's clock pin, clocked about 230 ps early, ``eq_valid`` from the middle of the south edge missed the gate's setup at tile 0 by about 165 ps at the slow corner. Tiles 0 to 3 and 12 to 15 failed.
      - serious
      - The input stage has its own gate at the south edge, late in the tree, enabled by ``eq_valid``. The root gate takes the registered valids.
-     - ``test=wake`` (``eq_valid`` raised after 100 idle cycles, first block reaches ``phase_code``). The top placed against the tile views gave +46.9 ps to tile 0's input gate and +48.3 ps to tile 15's, with ideal clocks at the top (run top-p1). Flat timing of top-r3 with tile-r4's netlist and parasitics (``make check_flat_timing``): input-stage gate enable slack +89.3 ps (tile 0), +240.9 (tile 7), +233.9 (tile 8) and +115.6 ps (tile 15) at the slow corner, root gates +483.5 ps or more.
+     - ``test=wake`` (``eq_valid`` raised after 100 idle cycles, first block reaches ``phase_code``). The top placed against the tile views gave +46.9 ps to tile 0's input gate and +48.3 ps to tile 15's, with ideal clocks at the top (run top-p1). Flat timing of top-r5 with tile-r7's netlist and parasitics (``make check_flat_timing``): input-stage gate enable slack +91.4 ps (tile 0), +229.7 (tile 7), +233.6 (tile 8) and +95.0 ps (tile 15) at the slow corner, root gates +471.7 ps or more.
    * - DR-3
      - ``eq_valid`` falls with the loop running. The gated adder tree keeps the last error and the integrator adds it every cycle, so 16 LSB over 1 us move the phase by about two codes.
      - serious
@@ -47,17 +47,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's registers hung off the tree root at about 330 ps while tile registers were at 560 ps. That is 230 ps of skew against the 100 ps limit, about 200 ps of hold to fix on the broadcast into tiles 7 and 8, and 230 ps lost on the spine run from tile 0.
      - serious
      - The top's compute registers hang on a seventeenth leaf with a local tree matched to a tile's.
-     - Flat timing through the hierarchy at the slow and fast corners with the latency and skew script (top-r3 on tile-r4): at the slow corner the top's compute registers arrive at 376.1 to 445.7 ps and the tiles' at 409.6 to 455.5 ps, 79.4 ps of skew over 20,852 registers; at the fast corner 58.9 ps. Hold through the hierarchy +23.9 ps (slow) and +5.7 ps (fast), setup +11.2 ps (slow). Both corners pass.
+     - Flat timing through the hierarchy at the slow and fast corners with the latency and skew script (top-r5 on tile-r7): at the slow corner the top's compute registers arrive at 382.7 to 444.7 ps and the tiles' at 424.1 to 461.1 ps, 78.4 ps of skew over 20,852 registers; at the fast corner 60.4 ps. Hold through the hierarchy +25.3 ps (slow) and +3.8 ps (fast), setup +8.6 ps (slow). Both corners pass.
    * - DR-8
      - 440 um of LVT-repeated trunk at about 0.9 ps/um is 396 ps, and a tile tree from a north-edge pin to registers 117 um away is about 230 ps, 626 ps against the 595 ps limit.
      - serious
      - SLVT trunk buffers, each tile's clock pin at its centre on M6 reached from the spine on M7, and budgets of 360 ps for the top and 170 ps for the tile.
-     - Trunk placed alone and timed to every tile clock pin at the slow corner: 275 to 280 ps with 4.5 ps of skew against 360 and 30 ps (run trunk-dr8, record top-p0). Tile clock latency to its registers: 135 to 151 ps with the tile's own tree (run tile-r2). Flat insertion through the hierarchy (top-r3 on tile-r4): 455.5 ps at the slow corner and 309.7 ps at the fast one, against 595 ps.
+     - Trunk placed alone and timed to every tile clock pin at the slow corner: 275 to 280 ps with 4.5 ps of skew against 360 and 30 ps (run trunk-dr8, record top-p0). Tile clock latency to its registers: 135 to 151 ps with the tile's own tree (run tile-r2). Flat insertion through the hierarchy (top-r5 on tile-r7): 461.1 ps at the slow corner and 313.6 ps at the fast one, against 595 ps.
    * - DR-9
      - With the top's registers 230 ps ahead of the tiles', the 0 ps minimum input delay on the equalizer bus left about 200 ps of hold on each of 4,097 bits, about 20,000 cells.
      - moderate
      - The matched leaf of DR-7 puts the mean at the tile registers, which leaves about one hold buffer a bit, budgeted in the tile area. The 0 ps minimum stays.
-     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs. The tile took 1,230 hold buffers, almost all on its ports (run tile-r2). The top's repair stopped at its buffer limit after 3,809 (run top-p1); with the delay cells freed it completes, with 7,325 hold cells at the top and 1,330 in each tile (runs top-r3, tile-r4).
+     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs. The tile took 1,230 hold buffers, almost all on its ports (run tile-r2). The top's repair stopped at its buffer limit after 3,809 (run top-p1); with the delay cells freed it completes, with 7,325 hold cells at the top and 1,330 in each tile (runs top-r3, tile-r4), and 7,539 at the top (7,528 after the tree, 11 after global routing) and 1,325 in each tile (1,232 and 93) in the signed-off runs top-r5 and tile-r7.
    * - DR-10
      - A 47.5 um tile is 879.6 sites and a 52.5 um pitch is 1,093.75 M5 tracks, so three tile slices in four fall off the top's M5 tracks.
      - minor

@@ -81,4 +81,4 @@ None of these views is kept in the repository.
 Status
 ======
 
-The tile has passed a whole sign-off run except its control mutants (run tile-r4). The top has a routed database, a GDS and a whole sign-off run on the tile's views (run top-r3), but its routing stopped after the first pass, so its routing, DRC and LVS checks fail, and it is not signed off. Flat timing through the hierarchy (top-r3 with tile-r4) gives 455.5 ps of clock insertion and 79.4 ps of skew at the slow corner, and passes setup and hold at both corners. Idle power against full load has not been measured on the final netlists yet, so the idle figures in these notes are still the plan's.
+Both levels are signed off: the tile passed a whole sign-off run (run tile-r7) and the top passed one on the tile's views (run top-r5). Flat timing through the hierarchy (top-r5 with tile-r7) gives 461.1 ps of clock insertion and 78.4 ps of skew at the slow corner, 313.6 ps and 60.4 ps at the fast one, and passes setup (+8.6 ps) and hold (+3.8 ps at the fast corner). Idle power on the final netlists with typical parasitics is 5.357 mW against 256.1 mW over the workload's load window, 2.1% (top-r5).

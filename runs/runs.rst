@@ -206,3 +206,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0
      - 3,629 um2 of cells, 58.0% of the core
      - tile-r7.rst
+   * - top-r5
+     - oncilla_tr
+     - on tile-r7's views, from synthesis: routed clean, ECO for slew and power strap ends, GDS, whole sign-off, SIGNOFF PASS
+     - +13.1 (sign-off); flat +8.6
+     - 0.0
+     - +8.1 func, +2.3 shift (sign-off, FF); flat +3.8 (fast); 7,528 + 11 hold cells
+     - 0 (global routing)
+     - 0 (router); DRC passed on the drawn windows after the strap step
+     - 23,923 top cells, 75.8% of the top's rows
+     - top-r5.rst
