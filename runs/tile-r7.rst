@@ -6,6 +6,10 @@ tile-r7 is tile-r6's build repeated from a clean build folder on a new machine, 
     make DESIGN=tr_tile BUILD_ROOT=build/r6 THREADS=12 finish views
     signoff run signoff/tr_tile.toml -D build=build/r6 --record -j 3 --out build/signoff_r6/tr_tile
 
+The routed tile after the ECO, the eq_data input registers along the south edge:
+
+.. image:: tr_tile-r7-eco.png
+
 The flow took 20 minutes on 12 threads and repeated tile-r6 exactly: the same hold buffers, the same routing passes and the same sign-off figures, so ``runs/signoff.csv`` did not change::
 
     [INFO RSZ-0032] Inserted 1232 hold buffers.              (tree stage)
