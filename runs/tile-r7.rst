@@ -6,7 +6,7 @@ tile-r7 is tile-r6's build repeated from a clean build folder on a new machine, 
     make DESIGN=tr_tile BUILD_ROOT=build/r6 THREADS=12 finish views
     signoff run signoff/tr_tile.toml -D build=build/r6 --record -j 3 --out build/signoff_r6/tr_tile
 
-The routed tile after the ECO, the eq_data input registers along the south edge:
+The routed tile after the ECO, south edge at the bottom:
 
 .. image:: tr_tile-r7-eco.png
 
