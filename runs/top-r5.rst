@@ -91,6 +91,6 @@ Flat timing and idle power read the netlists and parasitics of the first sign-of
 Not run or not judged
 ---------------------
 
-- The deck ran on 282 of the die's 1,408 windows, which sign-off draws. Runs with ``--seed 2`` and ``--seed 3`` drew other windows; their results are below if they ended in the session.
+- The deck ran on 282 of the die's 1,408 windows, which sign-off draws. Two more DRC runs on the same GDS drew 282 windows each (``signoff run ... --only drc --seed 2`` and ``--seed 3``, 31 minutes each with 7 jobs); both passed (``PASS  drc  3 of 3 items passed``). The draws may overlap, so at most 846 of the 1,408 windows were checked, and the rest were not.
 - LVS traces the GDS's metal to the cells' pins; ASAP7 has no LVS deck, and the tiles are traced to their pins and not inside.
 - The strap step takes a tile's M5 shapes from its abstract, which holds them near its edges as drawn; a shape that the abstract merged or left out would not be seen.
