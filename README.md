@@ -19,7 +19,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 | Idle power against full load | at most 15% | 2.1%: idle 5.357 mW against 256.1 mW over the workload's load window, final netlists with typical parasitics | top-r5 on tile-r7 |
 | SLVT share of cells | at most 35% | 9.6% of the whole block (48,241 of 500,403 cells; tile 10.1%, top 0.4%) | tile-r7, top-r5 |
 | Tile utilization | 58% | 58.0% routed | tile-r7 |
-| Channels between tiles | at most 12 um | 5.184 um (`flow/check_floorplan.tcl` on the floorplan that top-r5 was built on, as run by CI) | CI floorplan check |
+| Channels between tiles | at most 12 um | 5.184 um (`flow/check_floorplan.tcl` on the top floorplan that CI builds from the same scripts) | CI floorplan check |
 | Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.211%; top 1.287% (VSS), 0.777% (VDD) | tile-r7, top-r5 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed clean within M2 to M6; top routed clean within M2 to M7 (five router passes, 1 h 19 min on 12 threads); DRC passed at both levels | tile-r7, top-r5 |
 | Power, workload at TT | no limit | 124.2 mW averaged over the whole workload run, of which 117.5 mW the sixteen tiles | top-r5 |
