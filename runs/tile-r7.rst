@@ -49,3 +49,5 @@ DRC, deck (judged rules)               0                0
 =====================================  ===============  ===============
 
 The shift simulation on the final database (``BUILD_ROOT=build/r6 checks/scan_shift.sh tr_tile final``) shifted 1,127 flops through the four chains (``SCAN PASS``).
+
+The deck ran on 36 of the tile's 70 windows in the sign-off run. Two more DRC runs on the same GDS (``signoff run signoff/tr_tile.toml -D build=build/r6 --only drc --seed 2``, and ``--seed 3``) drew 36 windows each and passed; the draws may overlap.

@@ -77,7 +77,7 @@ The top's levels check looks for the tile's run beside its own, so the tile's ru
 
 ## Known limits
 
-- DRC is judged on windows that sign-off draws: 282 of the top's 1,408 and 36 of the tile's 70. Two more draws at the top (`--seed 2` and `--seed 3`) also passed, so at most 846 of the top's windows have been checked; the rest have not.
+- DRC is judged on windows that sign-off draws: 282 of the top's 1,408 and 36 of the tile's 70. Two more draws at each level (`--seed 2` and `--seed 3`) also passed, so at most 846 of the top's windows and all or most of the tile's have been checked; the top's other windows have not.
 - The tile's control mutants pass with the tile bench (`tb/tr_tile_tb.sv`, 17 of 20 caught), which sign-off counts as an extra bench. At a release only the design's own bench counts, and by the top's bench alone the tile's control mutants stand at 12 of 20 (60%, against 70%), so `signoff run --release` would be open on them. Three survive the tile bench: two move the edge at which a new configuration reaches the tile, which the interface specification leaves unchecked, and one reloads stage 4 with the value it already holds.
 - Margins are thin: top setup +13.1 ps and tile +8.7 ps at SS; top hold +2.3 ps in shift mode at FF (`rst_n` to the reset register) and +3.8 ps flat through the hierarchy at the fast corner.
 - ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and traces the tiles only to their pins.
