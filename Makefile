@@ -44,7 +44,7 @@ OPENROAD_COMMON := $(COMMON) flow/common.tcl $(call level_scripts,flow_constrain
 
 synth_INPUTS := flow/synth.tcl flow/abc.script $(COMMON) $(RTL_FILES) $(filter %_slow.lib,$(MACRO_LIBS))
 floorplan_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-  $(call level_scripts,floorplan.tcl pdn.tcl pins.tcl) $(filter %.lef,$(MACRO_VIEWS)) \
+  $(call level_scripts,floorplan.tcl pdn.tcl strap_ends.tcl pins.tcl) $(filter %.lef,$(MACRO_VIEWS)) \
   $(OPENROAD_COMMON) $(BUILD_DIR)/synth.v
 global_place_INPUTS := flow/global_place.tcl \
   $(or $(call level_scripts,scan_stitch.tcl),flow/scan_stitch.tcl) $(call level_scripts,lines.tcl) \
@@ -54,7 +54,7 @@ place_INPUTS := flow/place.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/
 cts_INPUTS := flow/cts.tcl flow/reports.tcl $(call level_scripts,clock_tree.tcl clock_trunk.tcl) \
   $(OPENROAD_COMMON) $(BUILD_DIR)/place.odb
 route_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/cts.odb
-eco_INPUTS := flow/eco.tcl flow/strap_ends.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/route.odb
+eco_INPUTS := flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/route.odb
 finish_INPUTS := flow/finish.tcl $(OPENROAD_COMMON) $(filter %.lef,$(MACRO_VIEWS)) $(MACRO_GDS) $(BUILD_DIR)/eco.odb
 views_INPUTS := flow/views.tcl $(VIEW_SDC) $(COMMON) flow/common.tcl $(BUILD_DIR)/$(VIEW_STAGE).odb \
   $(if $(filter route eco,$(VIEW_STAGE)),$(BUILD_DIR)/route.spef)
@@ -111,16 +111,41 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.hash
 	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
 
 # SIGN-OFF RUN
-# Both levels to GDS, the whole sign-off at each, and the project's own checks. A
-# failing level does not stop the rest, and the target fails at the end if any did.
+# Both levels to GDS, the whole sign-off at each, and the project's own checks. The
+# layouts are built at the thread count of the recorded runs (runs/signoff.csv),
+# since detailed routing differs with the count. The tile's sign-off runs beside the
+# top's layout. A failing sign-off does not stop the rest, and the target fails at
+# the end if any did. RELEASE=1 judges both levels against the release bars.
+SIGNOFF_THREADS := 12
+SIGNOFF_ARGS := -D build=$(BUILD_ROOT) $(if $(filter 1,$(RELEASE)),--release)
+
+.PHONY: layout_tile layout_top signoff_tile signoff_top
+
+layout_tile:
+	$(MAKE) DESIGN=tr_tile THREADS=$(SIGNOFF_THREADS) finish views
+
+layout_top: layout_tile
+	$(MAKE) DESIGN=oncilla_tr THREADS=$(SIGNOFF_THREADS) finish
+
+signoff_tile: layout_tile
+	@mkdir -p $(SIGNOFF_ROOT)
+	signoff run signoff/tr_tile.toml $(SIGNOFF_ARGS) -j 3 --out $(SIGNOFF_ROOT)/tr_tile; \
+	  echo $$? > $(SIGNOFF_ROOT)/tr_tile.status
+
+signoff_top: layout_top signoff_tile
+	signoff run signoff/oncilla_tr.toml $(SIGNOFF_ARGS) -D views=$(BUILD_ROOT)/tr_tile/views \
+	  -j $(SIGNOFF_THREADS) --out $(SIGNOFF_ROOT)/oncilla_tr; \
+	  echo $$? > $(SIGNOFF_ROOT)/oncilla_tr.status
+
 signoff:
-	$(MAKE) DESIGN=tr_tile finish views
-	$(MAKE) DESIGN=oncilla_tr finish
+	rm -f $(SIGNOFF_ROOT)/*.status
+	$(MAKE) -j 2 signoff_top
 	status=0; \
-	signoff run signoff/tr_tile.toml -D build=$(BUILD_ROOT) --out $(SIGNOFF_ROOT)/tr_tile || status=1; \
-	signoff run signoff/oncilla_tr.toml -D build=$(BUILD_ROOT) -D views=$(BUILD_ROOT)/tr_tile/views \
-	  --out $(SIGNOFF_ROOT)/oncilla_tr || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k -j 3 checks || status=1; \
+	for level in tr_tile oncilla_tr; do \
+	  echo "$$level: signoff exit $$(cat $(SIGNOFF_ROOT)/$$level.status)"; \
+	  [ "$$(cat $(SIGNOFF_ROOT)/$$level.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # CI

@@ -141,7 +141,6 @@ foreach pin [max_slew_violators] {
 }
 utl::info FLW 145 "ECO: $sharpened slew drivers moved to SLVT, [llength [max_slew_violators]] pins over the slew limit left"
 
-source flow/strap_ends.tcl
 write_stage eco
 
 # REPORTS

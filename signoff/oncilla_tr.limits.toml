@@ -77,3 +77,7 @@ min = 128
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 137735

@@ -68,3 +68,4 @@ define_pdn_grid -name tile -macro -cells tr_tile -voltage_domains CORE -halo {0 
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+source flow/$design/strap_ends.tcl

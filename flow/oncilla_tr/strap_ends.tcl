@@ -1,17 +1,17 @@
-# POWER STRAP ENDS
-# Two kinds of strap end break the deck's rules and are mended on the routed grid; no
-# signal wire or cell moves (top-r5's sign-off DRC).
-# - A strap of the top's grid that ends one landing inside a hardened block, where the
-#   block's rail lies on its edge, can face one of the block's own M5 shapes end to end
-#   at 30 nm (M5.S.2, 40 nm). Such a strap is cut back to its last landing outside the
-#   block, and the landing stack on the edge rail goes with it. Only the straps that
-#   face a shape of the block's abstract are cut: cutting back every strap that enters
-#   a block left the rails on the blocks' edges fed only from the channels, and the top's
+# STRAP ENDS
+# pdngen places a landing wherever a strap crosses a rail, and ends a strap flush with
+# its last cut. Two kinds of end break the deck's rules, so the ends are set here,
+# before placement, and the router sees the grid as it is taped out.
+# - A strap that lands on the rail along a tile's edge ends one landing inside the
+#   tile, and can face one of the tile's own M5 shapes end to end at 30 nm (M5.S.2,
+#   40 nm). Such a strap stops at its last landing outside the tile instead. Only the
+#   straps that face a shape of the tile's abstract stop short: stopping every strap
+#   that enters a tile leaves the edge rails fed only from the channels, and the top's
 #   VSS drop rose from 1.29% to 4.31% (top-r5, second sign-off run).
 # - Minimum-width M5 straps meet the M6 straps through bar cuts of the strap's width,
-#   so M5 encloses a cut only along the strap. Where a strap ends at the far edge of a
-#   cut, the cut has no enclosure on two opposite sides (V5.M5.EN.1, 11 nm): the strap
-#   is extended past the cut.
+#   so M5 encloses a cut only along the strap. A strap that ends flush with a cut
+#   leaves it without enclosure on two opposite sides (V5.M5.EN.1, 11 nm), so it runs
+#   12 nm past its last cut.
 set strap_layer [[$block getTech] findLayer M5]
 set cut_enclosure [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
 set extension [expr {$cut_enclosure + 1}]
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "BLOCK"} continue
   if {[$inst getOrient] ne "R0"} {
-    utl::error FLW 147 "strap ends: [$inst getName] is placed [$inst getOrient], and only R0 is handled"
+    utl::error FLW 147 "grid: [$inst getName] is placed [$inst getOrient], and only R0 is handled"
   }
   lassign [$inst getLocation] x0 y0
   set shapes {}
@@ -142,4 +142,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-utl::info FLW 146 "ECO: $cut_back strap ends cut back out of hardened blocks, $extended straps extended past their end cuts"
+utl::info FLW 146 "grid: $cut_back straps stop at their last landing outside a hardened block, $extended straps run past their end cuts"
