@@ -170,8 +170,8 @@ level_checks: $(BUILD_DIR)/$(CI_STAGE).odb
 	  status=$$?; grep -E '^(PASS|FAIL|PENDING|NOTE) |^ +chain|passed, | pending$$' $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
 
 # SIGN-OFF
-# The installed signoff command judges the lock, the design description, the bench
-# and its mutants at both levels, and each level's constraints and taps on the
+# The installed signoff command judges the lock, the design description, the bench,
+# its mutants and coverage at both levels, and each level's constraints and taps on the
 # database that CI placed (the top against the tile views that CI wrote).
 CI_SIGNOFF := $(CI_ROOT)/signoff
 
@@ -179,8 +179,8 @@ ci_signoff: ci_function ci_early
 
 ci_function:
 	signoff lock
-	signoff run signoff/tr_tile.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tr_tile
-	signoff run signoff/oncilla_tr.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/oncilla_tr
+	signoff run signoff/tr_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/tr_tile
+	signoff run signoff/oncilla_tr.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/oncilla_tr
 
 ci_early: ci_flow
 	signoff run signoff/tr_tile.toml --early $(CI_ROOT)/tr_tile/global_place.odb --out $(CI_SIGNOFF)/tr_tile.early

@@ -19,43 +19,21 @@
     "sync": true
   },
   "bench": {
-    "top": "oncilla_tr_tb",
+    "top": "tr_tile_tb",
     "files": [
-      "rtl/tr_sync.sv",
-      "rtl/tr_reset_compute.sv",
-      "rtl/tr_reset_fabric.sv",
-      "rtl/tr_broadcast.sv",
-      "rtl/tr_adder_tree.sv",
-      "rtl/tr_loop_filter.sv",
-      "rtl/tr_cfg_decoder.sv",
-      "rtl/tr_cfg_crossing_fabric.sv",
-      "rtl/tr_cfg_crossing_compute.sv",
-      "rtl/tr_register_file.sv",
-      "rtl/tr_lock_monitor.sv",
-      "rtl/tr_trace.sv",
-      "rtl/tr_control.sv",
-      "rtl/oncilla_tr.sv",
-      "tb/oncilla_tr_tb_pkg.sv",
-      "tb/oncilla_tr_tb.sv"
+      "tb/tr_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
-      "+test=wake",
-      "+test=config",
-      "+test=hold_load",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=saturation",
-      "+test=coefficients",
-      "+test=trace_lock"
-    ],
-    "instance": "dut.gen_tile[0].u_tile"
+      "+test=reset_flush",
+      "+test=config"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/oncilla_tr_model.py",

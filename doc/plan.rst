@@ -486,7 +486,28 @@ Before edge k the testbench drives ``eq_valid`` and ``eq_data`` from line k of t
 Tile bench
 ----------
 
-The top's bench sees a tile's ``result`` only through the adder tree, which captures it in valid cycles, so a fault that changes ``result`` only outside valid cycles does not reach a top port. ``tb/tr_tile_tb.sv`` drives one tile on its own ports and reads ``result`` in every cycle, against two rules of the clock gating above. Between valid blocks, outside the reset window, ``result`` holds. In the reset window every gate is open, so the pipeline loads at every edge: a block on the bus before the edge after ``tile_reset`` rises, or any later edge of the window, is in ``result`` five edges later, equal to that block's result in normal operation. The bench compares each result with the tile's own result for the same block outside reset, so it needs no arithmetic model; the top's bench checks the arithmetic against the model. Configuration stays constant in this bench, since the interface specification leaves the blocks around a configuration change unchecked. The sign-off configuration of the tile runs it as an extra bench (``test=reset_flush``).
+``tb/tr_tile_tb.sv`` is the tile's own testbench, and ``designs/tr_tile.json`` names it as the tile's bench for sign-off. It drives one tile on its ports and compares ``result_valid`` and ``result`` after every edge with the values that ``model/gen_tile_cases.py`` writes into ``tests/cases/tile_<run>.hex``. The generator takes tile slices of ``stimulus.hex`` as blocks and follows every register stage of the tile as the block and the configuration that it holds. A stage loads at an edge when its gate's enable in the table under Clock gating and idle power is high, the configuration registers follow the rule for a change of the configuration inputs (interface specification, section Ports of tr_tile), and each result comes from the model's tile arithmetic. The bench checks the following at every edge after the first reset has flushed the tile.
+
+* A valid block's result, bit-exact, with ``result_valid`` after edge b+5 for a block registered at edge b.
+* The result held between valid blocks outside reset.
+* In the reset window, where every stage loads at every edge, the result that the stages pass on. This includes what a gated stage kept from before the window.
+* Around each configuration change, the results of the blocks on either side, each computed with the configuration that the rule gives it.
+
+Outside reset the rule gives a block the configuration that the tile samples at the edge that registers the block, provided that the inputs hold each value for at least three edges. The generator keeps every change at least 12 edges from the next and asserts this for every block outside reset. Note that the rule applies to all seven inputs together: a change of ``coef2`` one or two edges after a change of ``coef1`` already reaches the block registered before the edge that first samples it. In the reset window the configuration registers load at every edge, so the block on the bus one edge before a change already uses the new value.
+
+The runs are these.
+
+* ``workload``: 1,920 valid blocks back to back, tile 0's slice of the 16QAM stream, with the reset configuration. It gives the activity for the tile's power figure and prints ``FIGURE cycles``.
+* ``gaps``: valid bursts and gaps of 1 to 7 cycles in every pairing, random bursts and gaps of 1 to 8 cycles, gaps long enough to close the root gate, and full-scale corner and burst blocks. Invalid cycles carry fresh data. The coefficients are odd and the thresholds and radii have their low bits set.
+* ``reset_flush``: resets in mid-traffic, a one-edge pulse, a reset after a long idle time, and a block in the first cycle after a reset followed by another reset one or two edges later. The second reset then moves stage 4's contents, kept since the end of the earlier window, to ``result``. A stage-4 gate that opened without its valid would have replaced them.
+* ``config``: changes of ``coef1``, ``coef2``, each threshold and each radius alone in sustained traffic, both fields of COEF and of THRESHOLD together, changes next to gaps, a change inside the reset window and one at the first edge after a reset that takes a block. The blocks on either side of each change give different results under the old and new values, so a load one edge early or late fails.
+
+Each run starts with 16 edges of reset. Together the runs take about 6,300 edges. The case files are ``tile_blocks.hex``, one block per line as 64 hex digits of ``eq_data``, and ``tile_<run>.hex``, one row per edge:
+
+    ``<reset> <eq_valid> <block> <coef1> <coef2> <threshold1> <threshold2> <radius0> <radius1> <radius2> <result_valid> <kind> <result>``
+
+The bench drives the first ten fields before the edge and compares the last three after it. ``kind`` is 0 where the outputs are not yet known, 1 for a new block, 2 for a held result, 3 for a load in the reset window and 4 for a block next to a configuration change. The top's bench still checks the tiles in place, through the adder tree and the loop.
+
 
 RTL freeze
 ==========

@@ -23,13 +23,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the floorplan and placement stages"
 
-# The tile's result in every cycle, on its own ports: held between valid blocks, and
-# following the bus in the reset window, where every gate is open.
-[[extra_bench]]
-top = "tr_tile_tb"
-files = ["tb/tr_tile_tb.sv"]
-plusargs = ["+test=reset_flush"]
-
 # Tile port budgets, derived from the top's port budgets and the runs across the south strip and the north spine.
 [[timing.port]]
 name = ["eq_data*"]

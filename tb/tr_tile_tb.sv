@@ -1,31 +1,31 @@
 `timescale 1ns / 1ps
 
-// Bench of one tile on its own ports. The top's bench sees a tile's result only
-// through the adder tree, which captures it in valid cycles; this bench reads the
-// result in every cycle. It checks two rules of the specification (Clock gating and
-// idle power): a gated register holds while its enable is low, so the result holds
-// between valid blocks, and every gate's enable includes the reset, so in the reset
-// window the pipeline loads at every edge and the result follows the data on the
-// bus five edges later, as it would for a valid block. Each result is compared with
-// the tile's own result for the same block in normal operation, so the bench needs
-// no arithmetic model; the top's bench checks the arithmetic against the model.
 module tr_tile_tb;
 
-  localparam int  BLOCKS      = 48;
-  localparam real WATCHDOG_NS = 20000.0;
+  localparam string CASES      = "tests/cases";
+  localparam int    MAX_BLOCKS = 8192;
+  localparam int    MAX_ROWS   = 8192;
+  localparam int    MAX_SHOWN  = 20;
+
+  // Row kinds, as model/gen_tile_cases.py writes them
+  localparam int UNCHECKED    = 0;
+  localparam int NEW_BLOCK    = 1;
+  localparam int HELD         = 2;
+  localparam int RESET_LOAD   = 3;
+  localparam int CHANGE_BLOCK = 4;
 
   // PINS
   logic               clk        = 1'b0;
-  logic               reset      = 1'b1;
+  logic               reset      = 1'b0;
   logic               eq_valid   = 1'b0;
   logic [255:0]       eq_data    = '0;
-  logic signed [7:0]  coef1      = 8'sh40;
-  logic signed [7:0]  coef2      = -8'sd8;
-  logic [15:0]        threshold1 = 16'h1800;
-  logic [15:0]        threshold2 = 16'h3800;
-  logic [15:0]        radius0    = 16'h0800;
-  logic [15:0]        radius1    = 16'h2800;
-  logic [15:0]        radius2    = 16'h4800;
+  logic signed [7:0]  coef1      = '0;
+  logic signed [7:0]  coef2      = '0;
+  logic [15:0]        threshold1 = '0;
+  logic [15:0]        threshold2 = '0;
+  logic [15:0]        radius0    = '0;
+  logic [15:0]        radius1    = '0;
+  logic [15:0]        radius2    = '0;
   logic               result_valid;
   logic signed [18:0] result;
   logic               scan_en    = 1'b0;
@@ -53,161 +53,166 @@ module tr_tile_tb;
 
   // CLOCK
   real period_ns = 1.0;
-  int  seed      = 1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("seed=%d", seed));
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // MONITOR
-  // Edges are counted from the first rising edge (edge 1). The result register is
-  // enabled by v5 or by tile_reset, and tile_reset is the reset input one edge late,
-  // so the result may change at an edge only if v5 was 1 before it or the reset
-  // input was 1 at one of the two edges before it.
-  int                 edge_count = 0;
-  int                 errors     = 0;
-  int                 quiet      = 2;
-  logic signed [18:0] last_result;
-  logic               last_valid_5;
+  // ERRORS
+  int errors = 0;
 
-  always @(posedge clk) begin
-    edge_count <= edge_count + 1;
-  end
-
-  task automatic fail(input string what);
+  function automatic void fail(string what);
     errors++;
-    if (errors <= 10) $display("BENCH FAIL at edge %0d: %s", edge_count, what);
-  endtask
-
-  // Sampled at each falling edge, after the rising edge has settled.
-  always @(negedge clk) begin
-    if (quiet == 0 && !result_valid && result !== last_result) begin
-      fail($sformatf("result changed from %0d to %0d with result_valid low outside reset",
-                     last_result, result));
-    end
-    last_result = result;
-  end
-
-  always @(posedge clk) begin
-    if (reset) quiet <= 2;
-    else if (quiet > 0) quiet <= quiet - 1;
-  end
-
-  // STIMULUS
-  logic [255:0]       blocks [BLOCKS];
-  logic signed [18:0] expected [BLOCKS];
-  int                 collected;
-
-  function automatic logic [255:0] random_block();
-    logic [255:0] block;
-    for (int word = 0; word < 8; word++) block[32 * word +: 32] = $urandom;
-    return block;
+    if (errors <= MAX_SHOWN) $display("BENCH FAIL %s", what);
   endfunction
 
-  task automatic wait_edges(input int count);
-    repeat (count) @(negedge clk);
-  endtask
+  // CASE FILES
+  typedef struct {
+    logic               reset;
+    logic               valid;
+    int                 block;
+    logic [7:0]         coef1;
+    logic [7:0]         coef2;
+    logic [15:0]        threshold1;
+    logic [15:0]        threshold2;
+    logic [15:0]        radius0;
+    logic [15:0]        radius1;
+    logic [15:0]        radius2;
+    logic               result_valid;
+    int                 kind;
+    logic signed [18:0] result;
+  } row_t;
 
-  // Valid blocks with random gaps; the results are collected in order.
-  task automatic send_blocks(input bit record);
-    int index;
-    int count;
-    collected = 0;
-    index = 0;
-    count = 0;
-    fork
-      begin
-        while (index < BLOCKS) begin
-          @(negedge clk);
-          if ($urandom_range(0, 2) != 0) begin
-            eq_valid = 1'b1;
-            eq_data = blocks[index];
-            index++;
-          end else begin
-            eq_valid = 1'b0;
-            eq_data = random_block();
-          end
-        end
-        @(negedge clk);
-        eq_valid = 1'b0;
-        eq_data = random_block();
-      end
-      begin
-        while (count < BLOCKS) begin
-          @(negedge clk);
-          if (result_valid) begin
-            if (record) expected[count] = result;
-            else if (result !== expected[count]) begin
-              fail($sformatf("block %0d after reset gave %0d, %0d before", count, result, expected[count]));
-            end
-            count++;
-          end
-        end
-      end
-    join
-    collected = count;
-  endtask
+  logic [255:0] blocks [MAX_BLOCKS];
+  int           block_count = 0;
+  row_t         rows [MAX_ROWS];
+  int           row_count = 0;
 
-  // The reset input rises before edge r; tile_reset is 1 after edge r, so every gate
-  // is open from edge r+1. Block i is on the bus before edge r+1+i, with eq_valid
-  // low, and the result after edge r+6+i must be the block's result from normal
-  // operation.
-  task automatic flush_in_reset();
-    @(negedge clk);
-    reset = 1'b1;
-    eq_valid = 1'b0;
-    eq_data = random_block();
-    for (int index = 0; index < BLOCKS + 6; index++) begin
-      @(negedge clk);
-      eq_data = (index < BLOCKS) ? blocks[index] : random_block();
-      if (index >= 6) begin
-        // After edge first + index - 1, the result of block index - 6.
-        if (result !== expected[index - 6]) begin
-          fail($sformatf("in reset, block %0d gave %0d, %0d in normal operation",
-                         index - 6, result, expected[index - 6]));
-        end
+  // Comment lines start with //.
+  function automatic int open_case(string name);
+    int file;
+    file = $fopen({CASES, "/", name}, "r");
+    if (file == 0) fail($sformatf("cannot open %s/%s", CASES, name));
+    return file;
+  endfunction
+
+  task automatic load_blocks();
+    int           file;
+    string        text;
+    logic [255:0] value;
+    file = open_case("tile_blocks.hex");
+    if (file == 0) return;
+    while (block_count < MAX_BLOCKS && $fgets(text, file) > 0) begin
+      if (text.len() >= 2 && text.substr(0, 1) == "//") continue;
+      if ($sscanf(text, "%h", value) == 1) begin
+        blocks[block_count] = value;
+        block_count++;
       end
-      if (index >= 1 && result_valid) fail("result_valid high in reset");
     end
-    @(negedge clk);
-    reset = 1'b0;
-    eq_data = random_block();
+    $fclose(file);
   endtask
 
+  task automatic load_rows(string test);
+    int          file;
+    string       text;
+    logic [3:0]  reset_field;
+    logic [3:0]  valid_field;
+    logic [15:0] block_field;
+    logic [3:0]  result_valid_field;
+    logic [3:0]  kind_field;
+    logic [19:0] result_field;
+    row_t        row;
+    file = open_case({"tile_", test, ".hex"});
+    if (file == 0) return;
+    while (row_count < MAX_ROWS && $fgets(text, file) > 0) begin
+      if (text.len() >= 2 && text.substr(0, 1) == "//") continue;
+      if ($sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h", reset_field, valid_field, block_field,
+                  row.coef1, row.coef2, row.threshold1, row.threshold2, row.radius0, row.radius1,
+                  row.radius2, result_valid_field, kind_field, result_field) != 13) continue;
+      row.reset        = reset_field[0];
+      row.valid        = valid_field[0];
+      row.block        = int'(block_field);
+      row.result_valid = result_valid_field[0];
+      row.kind         = int'(kind_field);
+      row.result       = result_field[18:0];
+      if (row.block >= block_count) fail($sformatf("row %0d names block %0d of %0d", row_count, row.block, block_count));
+      rows[row_count] = row;
+      row_count++;
+    end
+    $fclose(file);
+    if (row_count == 0) fail($sformatf("tile_%s.hex holds no rows", test));
+  endtask
+
+  // DRIVE AND CHECK
+  int checked [5] = '{0, 0, 0, 0, 0};
+
+  task automatic drive(input row_t row);
+    reset      = row.reset;
+    eq_valid   = row.valid;
+    eq_data    = blocks[row.block];
+    coef1      = row.coef1;
+    coef2      = row.coef2;
+    threshold1 = row.threshold1;
+    threshold2 = row.threshold2;
+    radius0    = row.radius0;
+    radius1    = row.radius1;
+    radius2    = row.radius2;
+  endtask
+
+  // A block captured at edge b has its result after edge b+5.
+  function automatic void check(int edge_number, row_t row);
+    if (row.kind == UNCHECKED) return;
+    checked[row.kind]++;
+
+    if (result_valid !== row.result_valid) begin
+      fail($sformatf("at edge %0d: result_valid %b, model %b", edge_number, result_valid, row.result_valid));
+    end
+
+    if (result !== row.result) begin
+      case (row.kind)
+        NEW_BLOCK:
+          fail($sformatf("at edge %0d: block captured at edge %0d gave %0d, model %0d", edge_number,
+                         edge_number - 5, result, row.result));
+        HELD:
+          fail($sformatf("at edge %0d: result %0d with no new block, %0d held", edge_number, result, row.result));
+        RESET_LOAD:
+          fail($sformatf("at edge %0d: result %0d in the reset window, model %0d", edge_number, result,
+                         row.result));
+        default:
+          fail($sformatf("at edge %0d: configuration change, block captured at edge %0d gave %0d, model %0d",
+                         edge_number, edge_number - 5, result, row.result));
+      endcase
+    end
+  endfunction
+
+  // MAIN
   initial begin
     string test;
-    if (!$value$plusargs("test=%s", test)) test = "reset_flush";
-    void'($urandom(seed));
-    for (int index = 0; index < BLOCKS; index++) blocks[index] = random_block();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    load_blocks();
+    load_rows(test);
 
-    // Reset at the start: 16 edges, the window of the top's shortest reset.
-    wait_edges(16);
-    reset = 1'b0;
-    wait_edges(4);
-
-    case (test)
-      "reset_flush": begin
-        send_blocks(1'b1);
-        wait_edges(12);
-        flush_in_reset();
-        wait_edges(4);
-        send_blocks(1'b0);
-        wait_edges(12);
+    fork
+      begin
+        #((row_count + 64) * period_ns);
+        $display("BENCH FAIL: watchdog at %0.1f ns", $realtime);
+        $finish;
       end
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    join_none
 
-    if (collected != BLOCKS) fail($sformatf("%0d results for %0d blocks", collected, BLOCKS));
+    for (int k = 0; k < row_count; k++) begin
+      drive(rows[k]);
+      @(posedge clk);
+      @(negedge clk);
+      check(k, rows[k]);
+    end
+
+    $display("run %s: %0d edges, checked %0d new blocks, %0d held results, %0d reset-window loads, %0d blocks at configuration changes",
+             test, row_count, checked[NEW_BLOCK], checked[HELD], checked[RESET_LOAD], checked[CHANGE_BLOCK]);
+    $display("FIGURE cycles %0d", row_count);
     if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
-  end
-
-  initial begin
-    #(WATCHDOG_NS);
-    $display("BENCH FAIL: watchdog at %0.1f ns", WATCHDOG_NS);
+    else $display("BENCH FAIL with %0d errors", errors);
     $finish;
   end
 
