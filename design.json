@@ -42,7 +42,8 @@
       "+test=reset_fabric",
       "+test=saturation",
       "+test=coefficients",
-      "+test=trace_lock"
+      "+test=trace_lock",
+      "+test=config_traffic"
     ]
   },
   "spec": "doc/plan.rst",

@@ -192,6 +192,8 @@ Ports of tr_tile
 
 The configuration inputs are registered at the tile's north edge before use. A block registered at tile edge b has ``result_valid`` high with its ``result`` after edge b+5.
 
+When the configuration inputs take a new value, the first block computed with it is the block registered at the first edge that samples the new value, and every block registered before that edge is computed with the old value. This holds outside the tile's reset window for a value that the inputs hold for at least three edges. A value held for one or two edges may be skipped, or used for its first block only. While the tile is in reset, its configuration registers load the inputs at every edge that clears the tile, so a block registered at edge b is computed with the value sampled at edge b+1 when b+1 is such an edge.
+
 
 Configuration link
 ==================
@@ -391,7 +393,7 @@ Loop control
 Tile configuration
 ------------------
 
-COEF, THRESHOLD and RADIUS0 to RADIUS2 pass the top's broadcast register at E+1, are compared with the tiles' held copies at E+2 and reach the tiles' capture registers at E+3, and are used by the tiles' computations from then on.
+COEF, THRESHOLD and RADIUS0 to RADIUS2 pass the top's broadcast register at E+1, are compared with the tiles' held copies at E+2 and reach the tiles' capture registers at E+3. The first block computed with them is the one that the tiles register at E+2, as given under Configuration changes during traffic.
 
 Lock monitor
 ------------
@@ -415,12 +417,48 @@ Access timing
 
 Every data word of a packet is one access to one register, and a read packet makes one access per address. The fabric side raises its request with the address, write data and write flag held. The compute side sees the request through a two-flop synchronizer, performs the access at one edge E and raises its acknowledge. The fabric side sees the acknowledge through a two-flop synchronizer, takes the read data, lowers its request and waits to see the acknowledge low before it starts the next access. Only one access is open at a time, and accesses are performed in packet order and in address order within a packet.
 
-The time an access takes depends on the phase between the two clocks and is not specified. The testbench can rely on the following.
+How long an access takes depends on the phase between the two clocks. The edge that performs a write follows from the transfer of its data word, as given under Configuration changes during traffic. The testbench can also rely on the following.
 
 * A write has taken effect before the next access of any packet is performed.
 * The status word of a write is offered only after every write of the packet has been performed, so once the status has arrived the writes are in effect.
 * A read data word holds the register's value just before the edge that performed its access.
 * An access is performed at most once.
+
+
+Configuration changes during traffic
+====================================
+
+A write of COEF, THRESHOLD, RADIUS0, RADIUS1 or RADIUS2 takes effect at one block of the stream. Every block registered in the tiles before that block is computed with the old value, and that block and every later one with the new value. A write of GAIN takes effect at one block in the same way. Edges below are ``clk`` rising edges.
+
+Edge of a write
+---------------
+
+The data word of a write transfers only while no access is open, and its access starts at the ``cfg_clk`` edge A at which the word transfers. The fabric side raises its request at A, and the compute side's request synchronizer first samples it at edge S. S is the first ``clk`` edge after A, or the edge after that when a ``clk`` edge falls inside the setup and hold window of the synchronizer's first flop. A zero-delay simulation in which the two clocks never share an edge always has S as the first ``clk`` edge after A.
+
+=====================================================================  ==============
+Event                                                                  ``clk`` edge
+=====================================================================  ==============
+synchronizer samples the raised request                                S
+compute side captures the request                                      S+2
+write performed, the register holds the new value                      E = S+3
+broadcast register takes the new value                                 E+1
+tiles first sample it, and register the first block computed with it   E+2
+tiles' configuration registers take it                                 E+3
+``phase_code`` first depends on that block                             after E+13
+=====================================================================  ==============
+
+The first block computed with the new value is therefore the one driven on ``eq_data`` with ``eq_valid`` high before edge E+2, which in such a simulation is the sixth ``clk`` edge after A. Blocks registered at E+1 and earlier are computed with the old value all the way through the pipeline. With the latency of 12 cycles, ``phase_code`` after edge E+13 is the first that depends on a block computed with the new value.
+
+The gains act at stage 9, whose registers take the new ``kp`` and ``ki`` at E+1. The first block whose error is scaled with the new gains is therefore the one registered at E-7, and ``phase_code`` first depends on it after edge E+4. The rules under Loop control give the effect of CONTROL and LOAD from the same edge E.
+
+Each access passes both synchronizers twice, so two writes are performed many edges apart, and each takes effect by these rules on its own.
+
+Resets
+------
+
+No write is performed inside the compute reset window, because the compute side is held in reset and the link is not ready. A write performed before the window is undone by it. The register file returns to its reset values at edge 4 of the window (edges as in the specification, section Resets), the tiles load the broadcast at every edge that clears them, and the blocks in the pipeline are lost. After the window, ``phase_code`` depends only on blocks accepted from edge m+16 on, and these are computed with the reset values until the next write, which follows the rules above.
+
+A write caught by a fabric reset during its access is performed once or not at all, as given under Fabric reset. If it is performed, it follows the rules above from an edge E that the ports do not show.
 
 
 Resets during traffic
@@ -479,9 +517,13 @@ Requests that meet
    * - A write of TRACE_CONTROL while armed or capturing
      - Bit 0 set re-arms from entry 0. Bit 0 clear stops, and the entries already written stay.
    * - A write of COEF, THRESHOLD or RADIUS0 to RADIUS2 with blocks in flight
-     - The order is free. Blocks registered in the tiles from E-2 to E+2 may be computed with any mix of old and new values, and the testbench does not check them. Blocks registered up to E-3 use the old values and blocks from E+3 the new ones. A testbench that keeps ``eq_valid`` low from the edge at which the header is accepted until the status word arrives gets every block computed with one set of values.
-   * - A write of GAIN or CONTROL with blocks in flight
-     - The new value applies from E+1 to whichever block is at stage 9 or in the loop then, so the order against the data is free. With ``valid9`` low the gains have no effect.
+     - Blocks registered in the tiles up to E+1 use the old value and blocks from E+2 the new one. See Configuration changes during traffic.
+   * - A write of GAIN with blocks in flight
+     - Blocks registered up to E-8 are scaled with the old gains and blocks from E-7 with the new ones. With ``valid9`` low the gains have no effect.
+   * - A write of CONTROL with blocks in flight
+     - The hold acts on the loop from E+1, on whichever blocks are in it then.
+   * - A compute reset after a write of the tile configuration or the gains
+     - The write is undone, and every block accepted after the window uses the reset values until the next write.
    * - A write of a read-only register
      - Ignored, status 0.
    * - A read of LOAD

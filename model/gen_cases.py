@@ -21,6 +21,12 @@
 #   "<address> <value>", 3 and 8 hex digits, register writes in file order, each completed
 #   before the next. Runs without this file use the reset defaults.
 #
+# <run>.changes
+#   "<row> <address> <value>", 3, 3 and 8 hex digits, register writes made while the stream runs,
+#   in file order. The block on that row is the first computed with the new value, by the rule of
+#   the interface specification, section Configuration changes during traffic. The bench times
+#   each write over the link so that it lands on its row.
+#
 # <run>.readback
 #   "<address> <value>", 3 and 8 hex digits, register reads expected once the stream has ended:
 #   the integrator, the lock-monitor snapshot of the first window (the only window each run
@@ -131,6 +137,7 @@ class Plan:
     lines: list
     valid: list
     writes: list = field(default_factory=list)
+    changes: list = field(default_factory=list)  # (row, address, value) in traffic
 
 
 def stream_cycles(start, count, valid=1):
@@ -228,6 +235,29 @@ def saturation():
     return Plan("saturation", lines, valid, writes)
 
 
+# Largest gains, so that a single block computed with the wrong configuration moves phase_code.
+# The writes in traffic are performed at edges a multiple of five cycles apart (two fabric
+# periods), so that the bench can place all of them with one start of the stream. Each changes
+# the error of most blocks, and the last returns the coefficients to their reset values.
+CONFIG_TRAFFIC_CONFIG = model.Config(kp=0, ki=0, lock_window=0x1FF)
+CONFIG_TRAFFIC_WRITES = [
+    (98, model.COEF, 0x0000_13AB),
+    (198, model.THRESHOLD, 0x27F7_080F),
+    (298, model.RADIUS1, 0x0000_2707),
+    (398, model.GAIN, 0x0000_0101),
+    (498, model.RADIUS2, 0x0000_80F5),
+    (598, model.COEF, 0x0000_F840),
+]
+
+
+def config_traffic():
+    lines, valid = joined(stream_cycles(200, 700), idle_tail(899))
+    writes = list(CONFIG_TRAFFIC_CONFIG.registers().items())
+    changes = [(model.first_block(address, edge), address, value)
+               for edge, address, value in CONFIG_TRAFFIC_WRITES]
+    return Plan("config_traffic", lines, valid, writes, changes)
+
+
 # EVALUATION
 def start_of(plan):
     config = model.RESET_CONFIG
@@ -249,13 +279,34 @@ def start_of(plan):
     return config, state
 
 
+def run_plan(plan, samples, config, state, changes):
+    configs = model.block_configs(config, changes, len(plan.lines))
+    errors = model.block_errors_by_block(samples[plan.lines], configs)
+    return model.simulate(errors, plan.valid, config, state=state, configs=configs)
+
+
 def evaluate(plan, samples):
     config, state = start_of(plan)
-    errors = model.block_errors(samples, config)
-    run = model.simulate(errors[plan.lines], plan.valid, config, state=state)
+    if plan.changes:
+        run = run_plan(plan, samples, config, state, plan.changes)
+    else:
+        errors = model.block_errors(samples, config)
+        run = model.simulate(errors[plan.lines], plan.valid, config, state=state)
     snapshots = model.lock_monitor(run, config.lock_window)
     trace = model.trace_capture(run)
     return config, run, snapshots, trace
+
+
+def check_changes(plan, samples, run):
+    # A write that lands one block early or late must show at phase_code.
+    config, state = start_of(plan)
+    for index, (row, address, value) in enumerate(plan.changes):
+        assert all(plan.valid[row - 1: row + 2]), (plan.name, row)
+        for shift in (-1, 1):
+            moved = list(plan.changes)
+            moved[index] = (row + shift, address, value)
+            other = run_plan(plan, samples, config, state, moved)
+            assert (other.phase_code != run.phase_code).any(), (plan.name, row, shift)
 
 
 def check(plan, run, snapshots):
@@ -288,9 +339,10 @@ def main():
     write_lines(CASES / "stimulus.hex", text_lines)
     samples = np.stack([model.unpack_bus(model.hex_to_bus(line)) for line in text_lines])
 
-    for plan in (workload(), gaps(), coefficients(), saturation()):
+    for plan in (workload(), gaps(), coefficients(), saturation(), config_traffic()):
         config, run, snapshots, trace = evaluate(plan, samples)
         check(plan, run, snapshots)
+        check_changes(plan, samples, run)
 
         write_lines(CASES / f"{plan.name}.expected", [
             f"{valid:x} {line:03x} {code:03x}"
@@ -298,6 +350,10 @@ def main():
         ])
         if plan.writes:
             write_lines(CASES / f"{plan.name}.config", [register_row(a, v) for a, v in plan.writes])
+        if plan.changes:
+            write_lines(CASES / f"{plan.name}.changes", [
+                f"{row:03x} {register_row(address, value)}" for row, address, value in plan.changes
+            ])
 
         snapshot = snapshots[0]
         readback = [
@@ -307,6 +363,10 @@ def main():
             register_row(model.LOCK_WINDOWS, snapshot.windows),
             register_row(model.TRACE_STATUS, model.TRACE_STATUS_DONE),
         ] + [register_row(model.TRACE + i, entry) for i, entry in enumerate(trace)]
+        if plan.changes:
+            final = model.block_configs(config, plan.changes, len(plan.lines))[-1]
+            readback += [register_row(address, value) for address, value in final.registers().items()
+                         if address in model.TILE_CONFIG_ADDRESSES + (model.GAIN,)]
         write_lines(CASES / f"{plan.name}.readback", readback)
 
 

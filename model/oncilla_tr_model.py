@@ -15,6 +15,7 @@ BUS_BYTES = BUS_BITS // 8
 # PIPELINE
 STAGE9_DELAY = 8  # edges from the input register to the stage-9 registers
 LATENCY = 12  # edges from the input register to phase_code, both counted
+TILE_CONFIG_DELAY = 2  # edges from a tile configuration write to its first block
 
 # REGISTER MAP
 ID = 0x000
@@ -125,6 +126,36 @@ class Config:
 
 
 RESET_CONFIG = Config()
+TILE_CONFIG_ADDRESSES = (COEF, THRESHOLD, RADIUS0, RADIUS1, RADIUS2)
+
+
+# CONFIGURATION CHANGES IN TRAFFIC
+def first_block(address, write_edge):
+    """Edge that registers the first block computed with a write performed at write_edge.
+
+    A tile configuration write reaches the tiles two edges later. The gains act at stage 9,
+    so they also apply to blocks already registered up to seven edges before the write.
+    """
+    if address in TILE_CONFIG_ADDRESSES:
+        return write_edge + TILE_CONFIG_DELAY
+    if address == GAIN:
+        return write_edge - (STAGE9_DELAY - 1)
+    raise ValueError(f"a write of 0x{address:03x} has no block-exact effect")
+
+
+def block_configs(config, changes, blocks):
+    """Configuration of each block 0 to blocks - 1.
+
+    changes lists (block, address, value), where block is the first block computed with the value.
+    """
+    configs = []
+    pending = sorted(changes, key=lambda change: change[0])
+    for block in range(blocks):
+        while pending and pending[0][0] <= block:
+            _, address, value = pending.pop(0)
+            config = config.written(address, value)
+        configs.append(config)
+    return configs
 
 
 # BUS PACKING
@@ -205,6 +236,19 @@ def block_errors(samples, config=RESET_CONFIG, positions=TILE_POSITIONS):
     return tile_results(samples, config, positions).sum(axis=-1)
 
 
+def block_errors_by_block(samples, configs, positions=TILE_POSITIONS):
+    """Block errors [block] of samples [block, ...], block k computed with configs[k]."""
+    errors = np.zeros(len(configs), dtype=np.int64)
+    start = 0
+    while start < len(configs):
+        end = start + 1
+        while end < len(configs) and configs[end] == configs[start]:
+            end += 1
+        errors[start:end] = block_errors(samples[start:end], configs[start], positions)
+        start = end
+    return errors
+
+
 # GAIN SHIFTS
 def gain_inputs(err, kp, ki):
     """Stage-9 proportional and integral inputs, rnd(err * 256, kp) and rnd(err * 256, ki)."""
@@ -262,12 +306,14 @@ class Run:
 
 
 def simulate(errors, valid, config=RESET_CONFIG, hold=None, load_integ=None, load_phase=None,
-             integ_load=0, phase_load=0, state=None):
+             integ_load=0, phase_load=0, state=None, configs=None):
     """Cycle model from the input register to phase_code.
 
     errors[k] is the block error of the data applied for edge k (ignored where valid[k] is 0).
     The pipeline is empty before edge 0 and the loop starts from state (reset values by default).
     hold, load_integ and load_phase are the control values seen at each edge.
+    configs, where given, holds the configuration of each block, and its gains replace those
+    of config for that block at stage 9.
     """
     edges = len(valid)
     valid = np.asarray(valid, dtype=bool)
@@ -282,13 +328,19 @@ def simulate(errors, valid, config=RESET_CONFIG, hold=None, load_integ=None, loa
     valid9[STAGE9_DELAY:] = valid[: max(edges - STAGE9_DELAY, 0)]
     err9[STAGE9_DELAY:] = np.where(valid, errors, 0)[: max(edges - STAGE9_DELAY, 0)]
 
+    gains = np.array([(config.kp, config.ki)] * edges, dtype=np.int64).reshape(edges, 2)
+    if configs is not None:
+        assert len(configs) == edges
+        blocks = [(block.kp, block.ki) for block in configs[: max(edges - STAGE9_DELAY, 0)]]
+        gains[STAGE9_DELAY:] = np.array(blocks, dtype=np.int64).reshape(-1, 2)
+
     record = {key: np.zeros(edges, dtype=np.int64) for key in ("integ", "prop", "u", "phase", "phase_code")}
     stage9_valid, stage9_prop, stage9_int = False, 0, 0
     for k in range(edges):
         state = loop_edge(state, stage9_valid, stage9_prop, stage9_int, hold[k], load_integ[k],
                           load_phase[k], integ_load, phase_load)
         stage9_valid = bool(valid9[k])
-        stage9_prop, stage9_int = gain_inputs(int(err9[k]), config.kp, config.ki)
+        stage9_prop, stage9_int = gain_inputs(int(err9[k]), int(gains[k, 0]), int(gains[k, 1]))
         record["integ"][k] = state.integ
         record["prop"][k] = state.prop
         record["u"][k] = state.u

@@ -17,6 +17,9 @@ module oncilla_tr_tb;
   // the third compute edge after its word is taken, its acknowledge needs two fabric edges to come
   // back, and a full four-phase handshake takes at least two periods of each clock twice.
   localparam int  REQUEST_EDGES  = 3;
+  // A write's data word is taken only while the crossing is idle, so its access is performed at
+  // exactly the fourth compute edge after the word transfers, by the interface specification.
+  localparam int  WRITE_EDGES    = 4;
   localparam real RETURN_NS      = 2.0 * CFG_PERIOD;
   localparam real HANDSHAKE_NS   = 9.0;
   localparam string CASES        = "tests/cases";
@@ -161,6 +164,9 @@ module oncilla_tr_tb;
   logic [31:0]   config_value   [$];
   logic [11:0]   readback_address [$];
   logic [31:0]   readback_value   [$];
+  int            change_row     [$];
+  logic [11:0]   change_address [$];
+  logic [31:0]   change_value   [$];
 
   task automatic load_stimulus();
     int file;
@@ -220,6 +226,22 @@ module oncilla_tr_tb;
       $fclose(file);
     end
 
+    change_row.delete();
+    change_address.delete();
+    change_value.delete();
+    file = $fopen({CASES, "/", name, ".changes"}, "r");
+    if (file != 0) begin
+      logic [11:0] row;
+      while ($fscanf(file, "%h %h %h", row, address, value) == 3) begin
+        if (int'(row) >= case_rows)
+          fail($sformatf("%s.changes names row %0d, beyond the case", name, row));
+        change_row.push_back(int'(row));
+        change_address.push_back(address);
+        change_value.push_back(value);
+      end
+      $fclose(file);
+    end
+
     readback_address.delete();
     readback_value.delete();
     file = $fopen({CASES, "/", name, ".readback"}, "r");
@@ -232,8 +254,8 @@ module oncilla_tr_tb;
       readback_value.push_back(value);
     end
     $fclose(file);
-    note($sformatf("case %s: %0d cycles, %0d configuration writes, %0d readback registers", name, case_rows,
-                   config_address.size(), readback_address.size()));
+    note($sformatf("case %s: %0d cycles, %0d configuration writes, %0d in traffic, %0d readback registers", name,
+                   case_rows, config_address.size(), change_row.size(), readback_address.size()));
   endtask
 
   // STREAM CONTROL
@@ -266,6 +288,11 @@ module oncilla_tr_tb;
   int         next_count;
   logic       reference_overflow = 1'b0;
   int         reference_peak = 1;
+  logic       exact_writes = 1'b0;      // every write is performed at the edge its transfer gives
+
+  // Tile configuration after the last two edges, and whether every reference state agrees on it
+  tile_config_t tile_history [2];
+  logic         tile_agree   [2];
 
   // Observation windows
   logic       latency_watch = 1'b0;
@@ -285,6 +312,7 @@ module oncilla_tr_tb;
   logic        access_skip    [MAX_ACCESSES];
   logic [31:0] access_result  [MAX_ACCESSES];
   longint      access_edge    [MAX_ACCESSES];   // first compute edge that may perform it
+  longint      access_exact   [MAX_ACCESSES];   // the only edge that may perform it, or -1
   int          access_count = 0;
   int          access_available = 0;
   int          read_base = 0;
@@ -295,6 +323,10 @@ module oncilla_tr_tb;
       pipe_err[stage]   = 0;
     end
     references[0] = reference_blank();
+    for (int index = 0; index < 2; index++) begin
+      tile_history[index] = tile_config_of(references[0]);
+      tile_agree[index]   = 1'b1;
+    end
   end
 
   function automatic real edge_time(longint edge_number);
@@ -365,6 +397,7 @@ module oncilla_tr_tb;
     for (int index = 0; index < reference_count; index++) begin
       reference_t state = references[index];
       reference_t next;
+      longint     exact;
       if (reset_before) begin
         add_reference(reference_reset(state));
         continue;
@@ -373,10 +406,13 @@ module oncilla_tr_tb;
         state.read_performed[state.taken % READ_SLOTS] = 1'b0;
         state.taken++;
       end
-      next = settle_stamps(reference_edge(state, pipe_valid[8], pipe_err[8], pipe_valid[9], pipe_err[9]));
-      add_reference(next);
+      next  = settle_stamps(reference_edge(state, pipe_valid[8], pipe_err[8], pipe_valid[9], pipe_err[9]));
+      // A write whose edge is known is performed at that edge and at no other.
+      exact = state.taken < access_available ? access_exact[state.taken] : -1;
+      if (exact < 0 || clk_edges < exact)
+        add_reference(next);
       if (state.taken < access_available && state.taken < read_base + READ_SLOTS &&
-          clk_edges >= access_edge[state.taken] &&
+          clk_edges >= access_edge[state.taken] && (exact < 0 || clk_edges == exact) &&
           (state.last_edge == 0 || edge_time(clk_edges) - edge_time(state.last_edge) >= HANDSHAKE_NS)) begin
         int id = state.taken;
         next.taken     = state.taken + 1;
@@ -401,6 +437,11 @@ module oncilla_tr_tb;
         add_reference(next);
       end
     end
+    if (next_count == 0) begin
+      fail("no reference state performs the pending write at the edge its transfer gives");
+      reference_on = 1'b0;
+      return;
+    end
     commit_references();
   endfunction
 
@@ -420,17 +461,11 @@ module oncilla_tr_tb;
     commit_references();
   endfunction
 
-  // Tile configuration may only change with the stream idle, so every state must agree on it.
-  function automatic void check_tile_config();
+  function automatic logic tile_configs_agree();
     for (int index = 1; index < reference_count; index++)
-      if (references[index].coef1 != references[0].coef1 || references[index].coef2 != references[0].coef2 ||
-          references[index].threshold1 != references[0].threshold1 ||
-          references[index].threshold2 != references[0].threshold2 ||
-          references[index].radius0 != references[0].radius0 || references[index].radius1 != references[0].radius1 ||
-          references[index].radius2 != references[0].radius2) begin
-        fail("bench drove valid data while a tile configuration write was still open");
-        return;
-      end
+      if (tile_config_of(references[index]) != tile_config_of(references[0]))
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   always @(posedge clk) begin : compute_edge
@@ -482,11 +517,18 @@ module oncilla_tr_tb;
       pipe_valid[stage] = tile_reset_before ? 1'b0 : pipe_valid[stage - 1];
       pipe_err[stage]   = pipe_err[stage - 1];
     end
+    // A block is computed with the tile configuration written up to two edges before it, which
+    // every reference state must agree on unless the write's edge is known exactly.
     pipe_valid[1] = tile_reset_before ? 1'b0 : eq_valid;
     if (eq_valid) begin
-      check_tile_config();
-      pipe_err[1] = block_error(eq_data, references[0], 4 * TILES);
+      if (!tile_agree[1])
+        fail("bench drove valid data while a tile configuration write was still open");
+      pipe_err[1] = block_error(eq_data, tile_history[1], 4 * TILES);
     end
+    tile_history[1] = tile_history[0];
+    tile_agree[1]   = tile_agree[0];
+    tile_history[0] = tile_config_of(references[0]);
+    tile_agree[0]   = tile_configs_agree();
     if (eq_valid && !tile_reset_before) begin
       if (count_valid) begin
         valid_edges++;
@@ -546,6 +588,7 @@ module oncilla_tr_tb;
     logic [31:0] data;
     int          packet;
     int          index;   // 0 is the header
+    longint      at_edge; // fabric edge at which the word is to transfer, or 0 for at once
   } request_t;
 
   typedef struct packed {
@@ -567,6 +610,8 @@ module oncilla_tr_tb;
   logic        packet_caught   [MAX_PACKETS];
   longint      packet_caught_edge [MAX_PACKETS];   // fabric edge at which compute_reset_seen rose
   logic [31:0] packet_status   [MAX_PACKETS];
+  int          packet_row      [MAX_PACKETS];      // case row of a write in traffic, or -1
+  longint      packet_at_edge  [MAX_PACKETS];
   int          packet_count = 0;
 
   request_t  request_queue  [$];
@@ -579,6 +624,8 @@ module oncilla_tr_tb;
     int         length;
     int         gap;
     logic [7:0] ignored;  // header bits [27:20]
+    int         row;      // case row of a write in traffic, or -1
+    longint     at_edge;  // fabric edge for its first data word, or 0
   } submission_t;
 
   submission_t submissions     [$];
@@ -587,6 +634,7 @@ module oncilla_tr_tb;
 
   // FABRIC REFERENCE
   longint cfg_edges = 0;
+  real    cfg_edge_time = 0.0;          // time of the latest fabric edge
   logic   fabric_on = 1'b0;
   logic   cfg_sync_first = 1'b0;
   logic   cfg_sync_second = 1'b0;
@@ -616,7 +664,7 @@ module oncilla_tr_tb;
   endfunction
 
   function automatic void new_packet(logic [3:0] opcode, int address, int length, int gap, logic [7:0] ignored,
-                                     logic [31:0] data [$]);
+                                     logic [31:0] data [$], int row, longint at_edge);
     int  id = packet_count;
     logic mapped = 1'b1;
     logic [31:0] header = header_word(opcode, length, address, ignored);
@@ -642,12 +690,15 @@ module oncilla_tr_tb;
     packet_dropped[id]  = 1'b0;
     packet_caught[id]   = 1'b0;
     packet_caught_edge[id] = 0;
+    packet_row[id]      = row;
+    packet_at_edge[id]  = at_edge;
 
-    request_queue.push_back('{data: header, packet: id, index: 0});
+    request_queue.push_back('{data: header, packet: id, index: 0, at_edge: 0});
     if (opcode == OPCODE_WRITE) begin
       packet_code[id]  = mapped ? CODE_OK : CODE_RANGE;
       for (int offset = 0; offset < length; offset++)
-        request_queue.push_back('{data: data[offset], packet: id, index: offset + 1});
+        request_queue.push_back('{data: data[offset], packet: id, index: offset + 1,
+                                  at_edge: offset == 0 ? at_edge : 0});
     end else begin
       packet_code[id]  = opcode == OPCODE_READ ? (mapped ? CODE_OK : CODE_RANGE) : CODE_OPCODE;
     end
@@ -662,6 +713,7 @@ module oncilla_tr_tb;
         access_address[access_count] = address + offset;
         access_data[access_count]    = opcode == OPCODE_WRITE ? data[offset] : '0;
         access_skip[access_count]    = 1'b0;
+        access_exact[access_count]   = -1;
         access_count++;
         packet_accesses[id]++;
         if (opcode == OPCODE_READ)
@@ -788,6 +840,20 @@ module oncilla_tr_tb;
     update_read_base();
   endfunction
 
+  // The row on which a write in traffic lands follows from the compute edges counted since the
+  // fabric edge that took its data word.
+  function automatic void check_change_row(int id);
+    longint write_edge = clk_edges + longint'(WRITE_EDGES);
+    longint first = packet_address[id] == REG_GAIN ? write_edge - longint'(GAIN_LEAD) :
+                                                     write_edge + longint'(TILE_CONFIG_DELAY);
+    if (cfg_edges != packet_at_edge[id])
+      fail($sformatf("write of 0x%03h transferred at fabric edge %0d, planned for edge %0d", packet_address[id],
+                     cfg_edges, packet_at_edge[id]));
+    if (first - case_first_edge != longint'(packet_row[id]))
+      fail($sformatf("write of 0x%03h lands on case row %0d, the case has it on row %0d", packet_address[id],
+                     first - case_first_edge, packet_row[id]));
+  endfunction
+
   function automatic void request_accepted(logic [31:0] data);
     request_t word;
     int       id;
@@ -804,6 +870,10 @@ module oncilla_tr_tb;
     for (int offset = 0; offset < packet_accesses[id]; offset++)
       if (word.index == 0 || offset == word.index - 1)
         access_edge[packet_first[id] + offset] = clk_edges + longint'(REQUEST_EDGES);
+    if (exact_writes && packet_opcode[id] == OPCODE_WRITE && word.index > 0 && word.index <= packet_accesses[id])
+      access_exact[packet_first[id] + word.index - 1] = clk_edges + longint'(WRITE_EDGES);
+    if (packet_row[id] >= 0 && word.index == 1)
+      check_change_row(id);
     if (packet_code[id] == CODE_OK) begin
       if (packet_opcode[id] == OPCODE_READ && word.index == 0 && packet_first[id] + packet_accesses[id] > access_available)
         access_available = packet_first[id] + packet_accesses[id];
@@ -880,13 +950,15 @@ module oncilla_tr_tb;
     logic response_fire;
 
     cfg_edges++;
+    cfg_edge_time = $realtime;
     while (submissions.size() > 0) begin
       submission = submissions.pop_front();
       data.delete();
       if (submission.opcode == OPCODE_WRITE)
         repeat (submission.length)
           data.push_back(submission_data.pop_front());
-      new_packet(submission.opcode, submission.address, submission.length, submission.gap, submission.ignored, data);
+      new_packet(submission.opcode, submission.address, submission.length, submission.gap, submission.ignored, data,
+                 submission.row, submission.at_edge);
     end
     reset_before = !cfg_sync_second;
     seen_before  = seen_second;
@@ -953,7 +1025,7 @@ module oncilla_tr_tb;
     if (!presenting) begin
       if (request_idle > 0)
         request_idle--;
-      else if (request_queue.size() > 0)
+      else if (request_queue.size() > 0 && cfg_edges + 1 >= request_queue[0].at_edge)
         presenting = 1'b1;
     end
     cfg_req_valid <= presenting;
@@ -977,7 +1049,8 @@ module oncilla_tr_tb;
   task automatic send_write(int address, logic [31:0] data [$], output int id, input int gap = 0);
     @(negedge cfg_clk);
     id = packets_submitted++;
-    submissions.push_back('{opcode: OPCODE_WRITE, address: address, length: data.size(), gap: gap, ignored: 8'h00});
+    submissions.push_back('{opcode: OPCODE_WRITE, address: address, length: data.size(), gap: gap, ignored: 8'h00,
+                            row: -1, at_edge: 0});
     foreach (data[index])
       submission_data.push_back(data[index]);
   endtask
@@ -985,14 +1058,16 @@ module oncilla_tr_tb;
   task automatic send_read(int address, int length, output int id, input int gap = 0);
     @(negedge cfg_clk);
     id = packets_submitted++;
-    submissions.push_back('{opcode: OPCODE_READ, address: address, length: length, gap: gap, ignored: 8'h00});
+    submissions.push_back('{opcode: OPCODE_READ, address: address, length: length, gap: gap, ignored: 8'h00,
+                            row: -1, at_edge: 0});
   endtask
 
   // A header-only packet, with the ignored header bits given
   task automatic send_header(logic [3:0] opcode, int address, int length, logic [7:0] ignored, output int id);
     @(negedge cfg_clk);
     id = packets_submitted++;
-    submissions.push_back('{opcode: opcode, address: address, length: length, gap: 0, ignored: ignored});
+    submissions.push_back('{opcode: opcode, address: address, length: length, gap: 0, ignored: ignored, row: -1,
+                            at_edge: 0});
   endtask
 
   task automatic wait_packet(int id, real timeout_ns = 10000.0);
@@ -1146,11 +1221,65 @@ module oncilla_tr_tb;
     wait_clk(4);
   endtask
 
+  // WRITES IN TRAFFIC
+  // Compute edges up to a fabric edge at time t. The two clocks never share an edge here.
+  function automatic longint compute_edges_at(real t);
+    return longint'($floor(t / clk_period + 0.5));
+  endfunction
+
+  // Fabric edge at which the data word of a write in traffic must transfer for the write to land on
+  // its row, with row 0 registered at first_edge, or -1 where no fabric edge fits.
+  function automatic longint change_edge(longint first_edge, int index);
+    longint lead = change_address[index] == 12'(REG_GAIN) ? -longint'(GAIN_LEAD) : longint'(TILE_CONFIG_DELAY);
+    longint count = first_edge + longint'(change_row[index]) - lead - longint'(WRITE_EDGES);
+    longint edge_number = cfg_edges + 8;
+    longint seen = compute_edges_at(cfg_edge_time + real'(edge_number - cfg_edges) * CFG_PERIOD);
+    while (seen < count) begin
+      edge_number++;
+      seen = compute_edges_at(cfg_edge_time + real'(edge_number - cfg_edges) * CFG_PERIOD);
+    end
+    return seen == count ? edge_number : -1;
+  endfunction
+
+  // Waits for a start of the stream at which every write of the case can land on its row and
+  // queues the writes. Returns after a falling clk edge, with the stream still to be started.
+  task automatic queue_changes(output int ids [$]);
+    longint at_edges [$];
+    ids.delete();
+    foreach (change_address[index])
+      if (!(int'(change_address[index]) inside {REG_COEF, REG_THRESHOLD, REG_RADIUS0, REG_RADIUS1, REG_RADIUS2,
+                                                 REG_GAIN})) begin
+        fail($sformatf("a write of 0x%03h in traffic has no row of its own", change_address[index]));
+        return;
+      end
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      at_edges.delete();
+      foreach (change_row[index]) begin
+        longint edge_number = change_edge(clk_edges + 2, index);
+        if (edge_number < 0)
+          break;
+        at_edges.push_back(edge_number);
+      end
+      if (at_edges.size() == change_row.size()) begin
+        foreach (change_row[index]) begin
+          ids.push_back(packets_submitted++);
+          submissions.push_back('{opcode: OPCODE_WRITE, address: int'(change_address[index]), length: 1, gap: 0,
+                                  ignored: 8'h00, row: change_row[index], at_edge: at_edges[index]});
+          submission_data.push_back(change_value[index]);
+        end
+        return;
+      end
+      @(negedge clk);
+    end
+    fail("no start of the stream lets every write in traffic land on its row");
+  endtask
+
   // CASE RUN
   // Configuration from the case file after a compute reset, the trace armed on the first valid
   // cycle, the stream compared row by row, then the readback registers.
   task automatic run_case(string name, logic mark_load);
     int first = 0;
+    int change_ids [$];
     load_case(name);
     if (case_rows == 0)
       return;
@@ -1161,6 +1290,8 @@ module oncilla_tr_tb;
     wait_clk(20);
 
     @(negedge clk);
+    if (change_row.size() > 0)
+      queue_changes(change_ids);
     case_next       = 0;
     case_first_edge = -1;
     count_valid     = mark_load;
@@ -1170,6 +1301,12 @@ module oncilla_tr_tb;
     count_valid = 1'b0;
     wait_clk(LATENCY + 4);
     case_first_edge = -1;
+    foreach (change_ids[index]) begin
+      wait_packet(change_ids[index]);
+      if (packet_status[change_ids[index]] != status_word(OPCODE_WRITE, 1, CODE_OK))
+        fail($sformatf("write in traffic to 0x%03h ended with status 0x%08h", packet_address[change_ids[index]],
+                       packet_status[change_ids[index]]));
+    end
 
     if (mark_load) begin
       $display("FIGURE load_start_ns %0d", longint'(first_valid_time));
@@ -1722,8 +1859,8 @@ module oncilla_tr_tb;
       @(negedge clk);
     wait_clk(20);
     begin
-      longint rise = block_error(burst_block(1'b0), references[0], 4 * TILES);
-      longint fall = block_error(burst_block(1'b1), references[0], 4 * TILES);
+      longint rise = block_error(burst_block(1'b0), tile_config_of(references[0]), 4 * TILES);
+      longint fall = block_error(burst_block(1'b1), tile_config_of(references[0]), 4 * TILES);
       longint sum = 0;
       repeat (4200)
         sum = saturate(sum + rise, 32);
@@ -1758,6 +1895,14 @@ module oncilla_tr_tb;
     read_burst(REG_TRACE, 64, id);
   endtask
 
+  // Coefficients, thresholds, radii and gains written over the link while the stream runs. Every
+  // write is performed at the edge its transfer gives, and each lands on the row of its case file.
+  task automatic run_config_traffic();
+    power_on();
+    exact_writes = 1'b1;
+    run_case("config_traffic", 1'b0);
+  endtask
+
   // MAIN
   initial begin
     string test_name;
@@ -1776,6 +1921,7 @@ module oncilla_tr_tb;
       "saturation":    run_saturation();
       "coefficients":  run_coefficients();
       "trace_lock":    run_trace_lock();
+      "config_traffic": run_config_traffic();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -40,6 +40,11 @@ package oncilla_tr_tb_pkg;
   localparam int POSITION_SECOND = 5;
   localparam int LATENCY  = 12;
 
+  // First block computed with a write performed at edge E: E + 2 for the tile configuration,
+  // E - 7 for the gains, which act at stage 9.
+  localparam int TILE_CONFIG_DELAY = 2;
+  localparam int GAIN_LEAD         = 7;
+
   // Reads performed ahead of their response word, and the values one of them may return.
   localparam int READ_SLOTS   = 4;
   localparam int READ_CHOICES = 32;
@@ -94,6 +99,23 @@ package oncilla_tr_tb_pkg;
     longint             read_edge [READ_SLOTS];
   } reference_t;
 
+  // Tile configuration as the tiles use it
+  typedef struct packed {
+    logic [7:0]  coef1;
+    logic [7:0]  coef2;
+    logic [15:0] threshold1;
+    logic [15:0] threshold2;
+    logic [15:0] radius0;
+    logic [15:0] radius1;
+    logic [15:0] radius2;
+  } tile_config_t;
+
+  function automatic tile_config_t tile_config_of(reference_t state);
+    /*verilator no_inline_task*/
+    return '{coef1: state.coef1, coef2: state.coef2, threshold1: state.threshold1, threshold2: state.threshold2,
+             radius0: state.radius0, radius1: state.radius1, radius2: state.radius2};
+  endfunction
+
   // Equal apart from the edge stamps, which only narrow the timing checks, and the values that
   // pending reads may return, which merge.
   function automatic logic reference_equal(reference_t a, reference_t b);
@@ -137,7 +159,7 @@ package oncilla_tr_tb_pkg;
   // TILE DATA PATH
   // Byte k of the bus is symbol k/4 of the block, polarization (k/2)%2, component k%2. The term
   // count comes in as an argument so that the loop stays a loop.
-  function automatic longint block_error(logic [4095:0] data, reference_t config_state, int terms);
+  function automatic longint block_error(logic [4095:0] data, tile_config_t config_state, int terms);
     /*verilator no_inline_task*/
     longint value [512];
     longint sum = 0;
