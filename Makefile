@@ -27,6 +27,7 @@ STAGES := synth floorplan global_place place cts route eco finish views
 all: place
 
 include checks/checks.mk
+include flow/handoff.mk
 
 # Views or layouts of a hardened block that are missing are built by the block's own
 # flow. Those that exist are taken as they are.
