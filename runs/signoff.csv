@@ -14,7 +14,7 @@ oncilla_tr,exceptions,14
 oncilla_tr,hold_slack_ns,0.002309
 oncilla_tr,max_delays_ns,1
 oncilla_tr,period_ns,1
-oncilla_tr,power_mw,124.196
+oncilla_tr,power_mw,249.293
 oncilla_tr,setup_slack_ns,0.01313
 oncilla_tr,synth_cells,10955
 oncilla_tr,timed_endpoints,23776

@@ -25,6 +25,12 @@ lef = "$views/tr_tile.lef"
 gds = "$build/tr_tile/final.gds"
 lib = { slow = "$views/tr_tile_slow.lib", typical = "$views/tr_tile_typical.lib", fast = "$views/tr_tile_fast.lib" }
 
+# The tiles' power at the top is the tile's own sign-off figure at full load (its
+# bench's workload, every cycle valid), so the top's IR drop is judged with all
+# sixteen tiles busy. Sign-off takes no power from a block whose bench is its own.
+[power]
+macro_mw.tr_tile = 15.162
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
