@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each row is a fault shown with a concrete case, the change made to the plan, and the test or run that covers it. DR-11 to DR-13 come from a second review of the revised plan, and DR-14 to DR-18 from a review of the changed clock structure and tile size after the first layouts. Bench runs are named by their ``test`` plusarg. Flow runs and scripts that do not exist yet are marked as not run yet.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the statement of work and the plan. Each row is a fault shown with a concrete case, the change made to the plan, and the test or run that covers it. DR-11 to DR-13 come from a second review of the revised plan, and DR-14 to DR-18 from a review of the changed clock structure and tile size after the first layouts. Bench runs are named by their ``test`` plusarg, project checks by their make target or script, and layout runs by their record. Figures come from the runs named, and the signed-off ones are tile-r7 and top-r5.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``eq_valid`` is high for one cycle and then low. The stage-1 valid sat behind the gate that ``eq_valid`` opens, so it never cleared, every later valid stuck, the tile repeated its last result and the root gate never closed. At power-up with ``eq_valid`` low the valid never saw a reset edge.
      - serious
      - Valid flops on an ungated branch, only data behind gates, and the reset in every gate enable.
-     - ``test=gaps`` (``eq_valid`` high for 20 cycles and low for 50, loop running, model compared every cycle). An assertion in the tile RTL (``root_gate_closes``), checked in every bench run, that each tile's root-gate enable falls within 6 cycles of ``eq_valid`` falling. Four-state reset simulation in Icarus with ``eq_valid`` low (``make check_xprop``): 419 samples from 44.5 ns on, none with an unknown control output (``XPROP PASS``).
+     - ``test=gaps`` (``eq_valid`` high for 20 cycles and low for 50, loop running, model compared every cycle). An assertion in the tile RTL (``root_gate_closes``), checked in every bench run, that each tile's root-gate enable falls within 6 cycles of ``eq_valid`` falling. Four-state reset simulation in Icarus with ``eq_valid`` low (``make check_xprop``): 419 samples from 44.5 ns on, none with an unknown control output (``XPROP PASS``). The tile's own bench (``tb/tr_tile_tb.sv``) compares ``result_valid`` and ``result`` with the model after every edge, including the result held between valid blocks and what every stage passes on in the reset window, where every gate is open. Its ``test=gaps`` has gaps long enough to close the root gate and ``test=reset_flush`` resets in mid-traffic. tile-r7's sign-off ran an earlier form of this bench, ``test=reset_flush`` alone, as an extra bench.
    * - DR-2
      - With the root gate at the tile's clock pin, clocked about 230 ps early, ``eq_valid`` from the middle of the south edge missed the gate's setup at tile 0 by about 165 ps at the slow corner. Tiles 0 to 3 and 12 to 15 failed.
      - serious
@@ -62,7 +62,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A 47.5 um tile is 879.6 sites and a 52.5 um pitch is 1,093.75 M5 tracks, so three tile slices in four fall off the top's M5 tracks.
      - minor
      - Horizontal sizes and origins in multiples of 0.432 um, vertical sizes in whole rows.
-     - CI floorplan check (``flow/check_floorplan.tcl``) of tile origins on the site grid and tile pins on the top's tracks. It failed on a copy with tile 5 moved 0.1 um east (383 of 6,128 pins off track).
+     - CI floorplan check (``flow/check_floorplan.tcl``) of tile origins on the site grid and tile pins on the top's tracks. On top-r5's floorplan database it passes (0 of 6,128 tile pins off track), and on a copy with tile 5 moved 0.1 um east it fails (tile 5's origin off the grid, 383 of 6,128 pins off track).
    * - DR-11
      - The integrator and the phase accumulator used one gate, and the data path had no hold select. Held at phase 0x4000_0000 with ``u`` at 0x0040_0000, a load of the integrator opened the gate for one edge, the phase added ``u`` and ``phase_code`` stepped from 0x100 to 0x101. Loading the phase while valid errors arrived integrated one error in the same way. Loads right after reset, with ``u`` and the error at zero, hid it.
      - serious
@@ -72,34 +72,34 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A write header and its first data word are accepted, then ``rst_n`` alone falls while the user keeps the second data word valid. If a compute reset restarted framing, that word became a header and the next one could be written to any register, such as PHASE_LOAD. The plan also promised an error status, which implied the opposite, and a user waiting for a status could hang.
      - serious
      - The decoder keeps its word count through a compute reset, accepts and discards the rest of a caught write after the window and then sends exactly one status word with code 3. Only a fabric reset restarts framing.
-     - ``test=reset_compute`` (header and one data word accepted, ``rst_n`` alone, remaining words held valid, exactly one status word with code 3, registers at reset values, next packet normal).
+     - ``test=reset_compute`` (a six-word write caught by ``rst_n`` alone after its header and three data words). All seven words are taken, exactly one status word with code 3 follows, and the read queued behind it completes. Every response is checked against the bench's reference states.
    * - DR-13
      - No minimum compute reset width was given. With an access open, an ``rst_n`` pulse from 0.2 ns to 2.2 ns between ``cfg_clk`` edges at 0 and 2.5 ns reset the compute side, which then held its acknowledge low, but no fabric edge sampled it. Each side waited for the other, and the link stayed blocked until ``cfg_rst_n``.
      - serious
      - Every compute reset that a ``clk`` edge samples is stretched to at least 12 ``clk`` edges, and the compute logic and the fabric side's synchronizer both take the stretched reset.
-     - ``test=reset_compute`` (a 2 ns ``rst_n`` pulse between two ``cfg_clk`` edges with an access open, the packet ends with code 3 and the next packet completes).
+     - ``test=reset_compute`` (a 1.4 ns ``rst_n`` pulse, shorter than a ``cfg_clk`` period, while a read access is open and a write waits behind it, then pulses of 1.5 to 3.7 ns under a queue of packets). Every response is checked against the bench's reference states, and a read of registers 0x000 to 0x012 follows each pulse. Whether the 1.4 ns pulse falls between two ``cfg_clk`` edges depends on the clocks' phase in the run, which the bench does not check.
    * - DR-14
      - The balancing step measures only the top's registers and only adds delay. Had the top's latest register stayed 300 ps behind the tiles, as in the tree stage after run top-p1, every top net would have been dragged after it, about 830 ps of insertion and 360 ps of skew through the hierarchy, and the step would still report success. A stage-7 capture a few micrometres from the tile's result pins also has only the tile's clock-to-output as hold margin at the fast corner.
      - serious
      - The flat timing script judges insertion and skew over every register of both levels at the slow and fast corners, and hold on every tile port, on the signed-off netlists. The balancing step is left as it is, since it converged in three rounds within 384 to 444 ps (run top-c2).
-     - Flat timing after the first full pass (``make check_flat_timing``, top-r3 on tile-r4): insertion 455.5 ps and skew 79.4 ps at the slow corner, hold +5.7 ps at the fast corner, both corners pass. Hold at the tile ports after the top's hold repair (run top-r1).
+     - Flat timing on the signed-off netlists (``make check_flat_timing``, top-r5 on tile-r7): insertion 461.1 ps and skew 78.4 ps over 20,852 registers at the slow corner, 313.6 ps and 60.4 ps at the fast corner, hold +3.8 ps at the fast corner, both corners pass. The hold check covers every tile port. Queried on the same flat timing at the fast corner, the hold slack from a tile's ``result`` into its stage-7 capture is +34.5 to +51.4 ps over tiles 0, 7, 8 and 15.
    * - DR-15
      - Where the latest top register sits behind a gate on the net being delayed, each buffer delays it too, so the gap never closes and each round adds about 20 ps of insertion.
      - moderate
      - The step stops the stage with an error if nets are still early after four rounds. Its last round delayed no net in top-c2 and top-r1.
-     - The step's own log lines (FLW-0135) in every top run.
+     - The step's own log lines (FLW-0135) in every top run. In top-r5 the fourth round delayed no net, with the latest top register at 439.7 ps.
    * - DR-16
      - With stage 7 beside each tile, the 413 um run from tile 0 to the top region lies inside stages 7 to 9, each with an adder. At 0.9 ps/um the run from a group's stage-8 registers to stage 9 is about 230 ps on top of a 4-to-1 add and the gain shifts.
      - moderate
      - Timing repair buffers the runs with SLVT where needed. No pipeline stage was added.
-     - Setup of stage 8 at the top after global routing: -39.1 ps before repair at ``gen_partial[0].sum_q[20]``, repaired (run top-r1).
+     - Setup of stage 8 at the top after global routing: -39.1 ps before repair at ``gen_partial[0].sum_q[20]``, repaired (run top-r1). At sign-off the top's worst setup path is still a spine run into that register, from tile 11's stage-7 capture (``capture_result[287]``), at +13.1 ps at the slow corner (top-r5). Flat timing gives +8.6 ps over every path (top-r5 on tile-r7).
    * - DR-17
      - The shortened seventeenth leaf was not in the plan, and with the top's registers ahead of the tiles the broadcast inputs of tiles 7 and 8, one channel from the top region, lose hold margin at the 0 ps minimum, about -15 ps on 194 inputs.
      - moderate
      - The plan gives the shortened leaf and its figures. Hold repair at the top covers the tile inputs.
-     - Hold at the tile ports after the top's hold repair (runs top-c2, top-r1), and in flat timing.
+     - Hold at the tile ports after the top's hold repair (runs top-c2, top-r1). Flat timing (``make check_flat_timing``, top-r5 on tile-r7) passes hold at every tile port, +3.8 ps worst over all paths at the fast corner. Queried on the same flat timing at the fast corner, hold through the broadcast inputs is +32.2 ps at tile 7 and +23.4 ps at tile 8, against +170.0 ps at tile 0 and +187.3 ps at tile 15.
    * - DR-18
      - The 58% utilization was not tied to a stage: at 490 rows the tile is 55% placed and 58% routed, and the plan still gave the old drop length (68 um) and trunk estimate.
      - minor
      - The plan measures utilization on the routed tile with every tree, repair and hold buffer, and gives the drop as 76 um and the LVT trunk estimate as 440 ps.
-     - Floorplan check on the routed tile: 58.0% (run tile-r4).
+     - Floorplan check (``flow/check_floorplan.tcl``) on the final tile: 58.0%, 3,629 um2 of cells in a core of 6,261 um2 (tile-r7, as in tile-r4).

@@ -2,83 +2,414 @@
 Integration notes
 =================
 
-``oncilla_tr`` is the timing-recovery block of the receiver. It sits between the adaptive equalizer, which abuts its south edge, and the clocking macro by the ADCs, which takes ``phase_code`` from the middle of its north edge. It is a hard macro of sixteen ``tr_tile`` copies and a top, built in ASAP7 for 1.0 GHz.
+``oncilla_tr`` is the timing-recovery block of the receiver, a hard macro in ASAP7 for a 1.0 GHz compute clock. The adaptive equalizer abuts its south edge and drives 128 symbols of each polarization into it every cycle. The clocking macro by the ADCs takes the 10-bit ``phase_code`` from the middle of its north edge. Inside, sixteen copies of the hardened tile ``tr_tile`` stand in one row with the top's logic between tiles 7 and 8, and software reaches the registers over a 32-bit link on the fabric clock (see the oncilla-tr interface).
 
-Clocks and resets
-=================
+The figures below come from the signed-off runs and name them. tile-r7 is the tile and top-r5 the top built on tile-r7's views. Flat timing and idle power read both levels' final netlists together and are marked "top-r5 on tile-r7".
 
-The chip provides two clocks and two resets.
 
-===============  ========================================================================
-Pin              Requirement
-===============  ========================================================================
-``clk``          1.0 GHz in operation, 100 MHz in scan shift
-``cfg_clk``      400 MHz in operation, asynchronous to ``clk``, 100 MHz in scan shift
-``rst_n``        active low, may be asserted and released asynchronously
-``cfg_rst_n``    active low, may be asserted and released asynchronously
-``scan_en``      0 in operation, 1 in shift
-``test_mode``    0 in operation, 1 in shift
-===============  ========================================================================
+Outline and pins
+================
 
-Both resets are synchronized inside the block, and every register resets synchronously, so each clock must run while its reset is low. Both resets must be asserted at power-up. A ``rst_n`` pulse takes effect only if a ``clk`` edge samples it low, so it should be held low for at least two ``clk`` periods, and any pulse that is sampled gives the full compute reset of at least 12 cycles. ``cfg_rst_n`` should be held low for at least two ``cfg_clk`` periods. Either reset can be applied alone, and its effect on the other domain is given in the specification, section Resets.
+The outline was fixed at RTL freeze at 873.504 x 157.68 um, with tiles of 47.52 x 132.3 um. With the lower left corner at the origin, every tile stands at y = 5.13 um, facing north, with its origin at the x below. The top's logic sits in the south strip (y below 5.13 um), the north spine (above 137.43 um) and the top region between tiles 7 and 8 (x from 421.632 to 451.872 um).
 
-The block's clock trees count from its own clock pins. Insertion delay to every register is budgeted at 530 ps within a 595 ps limit, and the chip's clock tree should treat the block as one sink with that latency.
+============  =================================
+Tile t        Origin x (um)
+============  =================================
+0 to 7        52.704 t
+8 to 15       457.056 + 52.704 (t - 8)
+============  =================================
 
-Configuration link
-==================
-
-The block is configured through a 32-bit request link and a 32-bit response link on ``cfg_clk``, each with valid and ready, where a word transfers at an edge with both high. A packet is a header (opcode, length and start address) followed by data words for a write. A write is answered by one status word after the last write is done, and a read by its data words and then one status word. The link is not ready while either reset is in effect, and a compute reset in mid-packet ends the packet with status code 3 without losing framing. The packet format, status codes and register map are in the interface specification.
-
-Physical
-========
-
-The die is 873.504 x 157.68 um, fixed at RTL freeze.
+Every signal pin is on M5, 0.024 um wide and 0.4 um deep from the edge, centred on every third M5 track (x = 0.012 + 0.144 k um). The pin positions below are the centres in the database of top-r5. Each bus runs west to east from its lowest bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 16 50
 
    * - Pins
-     - Place
-   * - ``eq_data`` (256 bits a tile)
-     - south edge, below the tile that takes them, M5
+     - Edge
+     - x of the centres (um)
+   * - ``eq_data[256t+255:256t]``
+     - south
+     - tile origin + 0.732 to + 46.956, under tile t, the same offsets in every tile
    * - ``eq_valid``
-     - middle of the south edge, M5
-   * - clocks, resets, link, ``phase_code``, ``scan_en``, ``test_mode``, top scan chains
-     - middle of the north edge, M5
-   * - scan chains of tile t
-     - north edge, above tile t, M5
-   * - VDD, VSS
-     - M9 straps
+     - south
+     - 436.764
+   * - ``cfg_rsp_data[31:0]``
+     - north
+     - 426.684 to 431.148
+   * - ``cfg_rsp_valid``, ``cfg_rsp_ready``
+     - north
+     - 431.292, 431.436
+   * - ``cfg_req_data[31:0]``
+     - north
+     - 431.580 to 436.044
+   * - ``cfg_req_valid``, ``cfg_req_ready``, ``cfg_rst_n``
+     - north
+     - 436.188, 436.332, 436.476
+   * - ``cfg_clk``, ``clk``
+     - north
+     - 436.620, 436.764
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - north
+     - 437.052, 437.196, 437.340
+   * - ``scan_in[67:64]``, ``scan_out[67:64]``
+     - north
+     - 437.484 to 437.916, 438.060 to 438.492
+   * - ``phase_code[9:0]``
+     - north
+     - 438.636 to 439.932
+   * - ``scan_in[4t+c]``
+     - north
+     - tile origin + 3.036, 14.844, 26.796, 38.604 for c = 0 to 3
+   * - ``scan_out[4t+c]``
+     - north
+     - tile origin + 8.940, 20.748, 32.556, 44.508 for c = 0 to 3
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its own power grid, so the chip should not route over it on M1 to M9. The block's static IR drop budget is 3% per rail, counted from its M9 pins, split as 2% for the top and 1% for the tiles.
+The pins at the middle of the north edge span 426.684 to 439.932 um and all lie above the top region.
 
-The port budgets assume the equalizer drives ``eq_valid`` and ``eq_data`` with an input delay of at most 350 ps, that ``phase_code`` may use 550 ps outside the block, and that each link direction may use 1.0 ns outside the block. Every input is assumed to be driven by a BUFx4, and outputs to drive 4 fF (``phase_code`` 10 fF).
+Supply pins
+-----------
 
-Scan
-====
+The supply pins are the top's M9 straps, 1.6 um wide, running the full height (y from 0.261 to 157.419 um). VDD and VSS alternate every 10.8 um, so each net repeats every 21.6 um.
 
-The block has 68 scan chains. Chain 4t+c is chain c of tile t, chains 64 to 66 are the top's compute chains and chain 67 is its fabric chain, the only one on ``cfg_clk``. ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` bypasses the reset synchronizers so the resets can be controlled from the pins during test.
+======  =======  ==========================  ===================
+Net     Straps   Centres x (um)              Run
+======  =======  ==========================  ===================
+VSS     41       5.4 + 21.6 k, k = 0 to 40   top-r5
+VDD     40       16.2 + 21.6 k, k = 0 to 39  top-r5
+======  =======  ==========================  ===================
 
-Idle
-====
+The database also marks as supply pins the ends of the M1 and M2 rails and of the M6 and M8 straps at the east and west edges. The block's supply is meant to enter on M9 only, and its IR figures assume that.
 
-The block reaches its idle power with ``eq_valid`` low, the loop held (CONTROL bit 0 set) and the link idle. The clocks of its data paths and loop registers then stop, and ``phase_code`` keeps its value.
+Routing layers
+--------------
 
-Views
+The tiles route signals on M2 to M6 and the top on M2 to M7, with M8 and M9 carrying only the top's power grid. Every layer from M1 to M9 therefore carries the block's own wires or grid somewhere over the outline, and the chip must route nothing across the block below the pad layer.
+
+======  ==========================================  =========================
+Layer   Top, signal wire (top-r5)                   Tile, signal wire (tile-r7)
+======  ==========================================  =========================
+M1      none (rails and cell pins)                  none
+M2      50.9 mm                                     23.1 mm
+M3      36.8 mm                                     50.4 mm
+M4      79.3 mm, the spine's horizontal runs        8.1 mm
+M5      19.6 mm, pins                               9.3 mm, pins
+M6      35.7 mm, the clock trunk                    1.7 mm, clock pin
+M7      3.4 mm, the clock drops to the tiles        not used
+M8, M9  power only                                  not used
+======  ==========================================  =========================
+
+The LEF abstract, as ``write_abstract_lef`` draws it from the final database, obstructs the drawn shapes on M1 to M9, widened, and leaves the space between them open. On top-r5's database the obstructions cover 92% of the outline on M1 and M2, 67% on M3, 29% on M4, 36% on M5, 28% on M6, 10% on M7, 29% on M8 and 15% on M9. The abstract alone will not keep a router off the block, so the chip must add its own routing blockage over the outline on M1 to M9.
+
+
+Clocks
+======
+
+===========  ====================  =============  =========================
+Pin          Period, func          Period, shift  Uncertainty (hold, setup)
+===========  ====================  =============  =========================
+``clk``      1.0 ns                10 ns          10 ps, 30 ps
+``cfg_clk``  2.5 ns, asynchronous  10 ns          75 ps, 75 ps
+===========  ====================  =============  =========================
+
+Each clock has its own tree inside the block, from its pin to every register. ``clk`` runs as an H-tree of SLVT buffers along the north spine to each tile's centre clock pin, and the top's registers hang on a leaf matched to a tile's. Flat timing through both levels (``make check_flat_timing``, top-r5 on tile-r7) gives the latest arrival of the rising edge at each register, from the pin driven by a BUFx4, with the sign-off parasitics and 5% derates. The means come from the same netlists and parasitics.
+
+===========  ======  =========  ========  ========  ==================  =======
+Clock        Corner  Registers  Earliest  Mean      Latest (insertion)  Skew
+===========  ======  =========  ========  ========  ==================  =======
+``clk``      slow    20,852     382.7 ps  436.2 ps  461.1 ps            78.4 ps
+``clk``      fast    20,852     253.2 ps  295.9 ps  313.6 ps            60.4 ps
+``cfg_clk``  slow    153        73.5 ps   76.4 ps   80.5 ps             7.0 ps
+``cfg_clk``  fast    153        42.8 ps   45.2 ps   48.5 ps             5.6 ps
+===========  ======  =========  ========  ========  ==================  =======
+
+The limits are 595 ps of insertion and 100 ps of skew at the slow corner. The chip's trees end at the ``clk`` and ``cfg_clk`` pins (x = 436.764 and 436.620 um on the north edge) and treat the block as one sink with the latency above, since the block balances its own registers. The port budgets below count from the mean arrival at the block's registers, taking each register midway between its early and late arrival. On the same flat timing that mean is 405.9 ps at the slow corner and 275.4 ps at the fast one for ``clk``. The top's own sign-off, which times the tiles from their Liberty models, put it at 378.0 ps at the slow corner (top-r5).
+
+
+Port budgets
+============
+
+The budgets are those of ``constraints/oncilla_tr/func.sdc`` and ``shift.sdc``. An input delay is the part of the period that the chip uses before the pin, and an output delay the part it uses after the pin. Every input is driven by a BUFx4 (``BUFx4_ASAP7_75t_L``), every output drives 4 fF, and ``phase_code`` drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 12 18 18
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``eq_valid``, ``eq_data``
+     - func
+     - ``clk``
+     - 0, 350 ps
+     -
+   * - ``phase_code``
+     - func
+     - ``clk``
+     -
+     - 0, 550 ps
+   * - ``cfg_req_valid``, ``cfg_req_data``, ``cfg_rsp_ready``
+     - func
+     - ``cfg_clk``
+     - 0, 1.0 ns
+     -
+   * - ``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data``
+     - func
+     - ``cfg_clk``
+     -
+     - 0, 1.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[66:0]``, ``scan_out[66:0]``
+     - func
+     - ``clk``
+     - 0, 300 ps
+     - 0, 300 ps
+   * - ``scan_in[67]``, ``scan_out[67]``
+     - func
+     - ``cfg_clk``
+     - 0, 300 ps
+     - 0, 300 ps
+   * - ``rst_n``, ``cfg_rst_n``
+     - func
+     - own clock
+     - ``set_max_delay`` 1.0 ns to the synchronizer, no hold check
+     -
+   * - ``rst_n``, ``eq_valid``, ``eq_data``, ``scan_en``, ``test_mode``, ``scan_in[66:0]``, ``phase_code``, ``scan_out[66:0]``
+     - shift
+     - ``clk``
+     - 0, 3.0 ns
+     - 0, 3.0 ns
+   * - ``cfg_rst_n``, the link, ``scan_in[67]``, ``scan_out[67]``
+     - shift
+     - ``cfg_clk``
+     - 0, 3.0 ns
+     - 0, 3.0 ns
+
+``scan_en`` and ``test_mode`` are held at 0 in func and at 1 in shift. Paths between the two clocks are bounded by ``set_max_delay`` of 1.0 ns without a hold check, since each ends on a synchronizer or a held register. Every budget passed at sign-off in both modes at the slow and fast corners (top-r5).
+
+
+Power
 =====
 
-The Makefile builds the hand-off views from a clean checkout, for the top and for the tile.
+Grid
+----
+
+The tile has its own grid, and its supply pins are its M6 straps. The top draws the grid of its own rows, joins its M7 straps to the tiles' M6 straps through V6, and ends on M9. As drawn in tile-r7 and top-r5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 10 40 20
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch and place (um)
+     - Where
+   * - tile
+     - M1, M2
+     - horizontal
+     - 0.018
+     - a rail on every row edge, 0.54 a net
+     - every row
+   * - tile
+     - M5
+     - vertical
+     - 0.12
+     - 5.4 a net, VSS at x = 0.3 + 5.4 k, VDD 0.192 east of it
+     - whole tile
+   * - tile
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4 a net, VSS at y = 0.783 + 5.4 k, VDD 0.384 north of it
+     - whole tile, supply pins
+   * - top
+     - M1, M2
+     - horizontal
+     - 0.018
+     - a rail on every row edge, 0.54 a net
+     - rows of the strip, spine and top region
+   * - top
+     - M5
+     - vertical
+     - 0.024
+     - a VSS and VDD pair 1.296 apart every 10.368, first VSS at x = 0.06
+     - strip and spine, full height in the channels and top region
+   * - top
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4 a net, VSS at y = 0.783 + 5.4 k, VDD 2.7 north of it
+     - outside the tiles
+   * - top
+     - M7
+     - vertical
+     - 0.544
+     - 13.176 a net, VDD and VSS alternating every 6.588
+     - whole die
+   * - top
+     - M8
+     - horizontal
+     - 1.6
+     - 10.8 a net, VSS at y = 2.97 + 10.8 k, VDD 5.4 north of it
+     - whole die
+   * - top
+     - M9
+     - vertical
+     - 1.6
+     - 21.6 a net (see Supply pins)
+     - whole die, supply pins
+
+The top's M5 straps are minimum-width wires on the M5 tracks between the pin tracks, so they block no pin. The M7 straps leave each tile's clock drop free, and nine shorter VSS straps on M7 stand over channels. The grid stage also sets the strap ends (``flow/oncilla_tr/strap_ends.tcl``, sourced by ``flow/oncilla_tr/pdn.tcl``): straps that face a tile's M5 shape stop at their last landing outside the tile, and minimum-width straps run 12 nm past their end cuts. In top-r5 the ECO stage made the same ends on the routed grid, 2 straps stopped short and 85 extended.
+
+Static IR drop
+--------------
+
+The limit is 3% of the supply per rail for the block's two levels together, since their drops add. We give 2% to the top and 1% to the tile. Each level is analysed at 0.7 V with ideal supplies at its own pins (M9 for the top, M6 for the tile), with the sign-off power at the typical corner, which averages the whole workload run (``test=workload``). The top's analysis counts each tile as 7.343 mW.
+
+=====  ====  ===============  ======  ==================================================  =======
+Level  Rail  Drop             Budget  Worst point (um)                                    Run
+=====  ====  ===============  ======  ==================================================  =======
+top    VSS   1.287%, 9.01 mV  2%      clock trunk buffer in the spine (366.3, 139.1)      top-r5
+top    VDD   0.777%, 5.44 mV  2%      clock balancing buffer in the spine (439.5, 140.4)  top-r5
+tile   VSS   0.211%, 1.48 mV  1%      input-stage clock leaf (40.2, 2.4 in the tile)      tile-r7
+tile   VDD   0.181%, 1.26 mV  1%      the same leaf                                       tile-r7
+=====  ====  ===============  ======  ==================================================  =======
+
+By the split the chip keeps none of the 3%. The top's share counts from ideal supplies at the M9 pins, so the chip's own drop down to those pins comes on top of the block's. The measured figures use less than the split. Adding each level's worst point, which is pessimistic because the two worst points lie in different places, gives 1.50% on VSS and 0.96% on VDD, so 1.50% and 2.04% of the 3% are left.
+
+Note that both analyses ran at the average power of the top's workload run, which is idle for part of its length. The load window alone draws 256.1 mW against the 124.2 mW average, and the tile's own bench gives 15.16 mW for a fully loaded tile against the 7.343 mW used above, both about 2.06 times as much. A static drop scales with current, so scaled by that ratio the sums would be about 3.1% on VSS and 2.0% on VDD at sustained full load. That is an estimate, and no analysis at full-load power has been run.
+
+Power figures
+-------------
+
+All figures are at the typical corner, from activity of the testbench's workload run without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Figure
+     - Power
+     - Activity
+     - Run
+   * - full load
+     - 256.1 mW
+     - load window of ``test=workload``, 251 to 2,170 ns, a block in every cycle
+     - top-r5 on tile-r7, final netlists with typical parasitics (``checks/idle_power.sh``)
+   * - idle
+     - 5.357 mW, 2.1% of full load (clock tree 3.15 mW, leakage 1.73 mW)
+     - idle window of the same run, 3,668 to 4,068 ns (see Idle and loop hold)
+     - the same
+   * - whole run
+     - 124.2 mW, of which the sixteen tiles 117.5 mW
+     - all 4,084 ns of ``test=workload``
+     - top-r5 sign-off
+   * - one tile, full load
+     - 15.16 mW
+     - the tile bench's ``test=workload``, 1,920 blocks back to back
+     - tile-r7's layout, tile sign-off's power check
+
+The idle limit is 15% of full load.
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin, asserted and released asynchronously. Every register resets synchronously, so each clock must run while its reset is asserted, and both resets must be asserted at power-up. The windows are those of the oncilla-tr specification, section Resets, and the behaviour on the link that of the oncilla-tr interface, section Resets during traffic.
+
+Compute reset alone
+-------------------
+
+``rst_n`` passes a two-flop synchronizer on ``clk`` and then a stretch counter, which is loaded with 11 while the synchronized reset is low and then counts down. The distribution register ``reset_q`` resets the top, and each tile registers it once more. With the pin falling between ``clk`` edges 0 and 1 and rising between edges m and m+1:
+
+=========================================================  ======================
+Event                                                      ``clk`` edge
+=========================================================  ======================
+top registers cleared, ``phase_code`` 0                    4
+tile registers cleared                                     5
+``reset_q`` low                                            after m+14
+first normal update of the top                             m+15
+first block accepted on the equalizer bus                  m+16
+=========================================================  ======================
+
+Every pulse that a ``clk`` edge samples low gives the whole window, at least 12 edges long, and a pulse that no edge samples has no effect. To be sure of a reset, the chip holds ``rst_n`` low for at least two ``clk`` periods. Blocks in the pipeline and blocks sampled inside the window are dropped, and ``phase_code`` stays 0 until valid blocks reach the loop again. Every register except the trace entries returns to its reset value.
+
+The fabric side sees ``reset_q`` through a synchronizer on ``cfg_clk``, at the second or third ``cfg_clk`` edge after it rises and after it falls. The request link is not ready in between, while responses already due still go out. A packet caught by the window ends with exactly one status word with code 3, and a caught write first takes its remaining data words after the window and discards them. The first request word can be accepted at the first ``cfg_clk`` edge at which ``cfg_req_ready`` is 1 again, and an access whose header is accepted there is handled normally.
+
+Fabric reset alone
+------------------
+
+``cfg_rst_n`` passes a two-flop synchronizer on ``cfg_clk``. With the pin falling between ``cfg_clk`` edges 0 and 1 and rising between edges m and m+1:
+
+=========================================================  ======================
+Event                                                      ``cfg_clk`` edge
+=========================================================  ======================
+link not ready, no response valid                          after 2
+fabric registers cleared                                   3
+first request word accepted, as a header                   m+3
+=========================================================  ======================
+
+The window lasts as many ``cfg_clk`` edges as sampled the pin low. Framing restarts, request words accepted and not yet carried out are dropped, and a response pending or on offer is dropped. A write caught in an open access takes effect once or not at all. The compute domain, the loop and ``phase_code`` carry on. The chip holds ``cfg_rst_n`` low for at least two ``cfg_clk`` periods.
+
+Both resets
+-----------
+
+Together, the resets act on the link as the fabric reset and on the registers as the compute reset, and no status word is sent for a packet that the fabric reset dropped. The link is ready again only when both windows have ended, and the first equalizer block is accepted at ``clk`` edge m+16 of the compute window.
+
+
+Test
+====
+
+Every flop is on one of 68 scan chains, stitched in layout, and no chain mixes the two clocks. In RTL simulation ``scan_out`` is 0, so test patterns must come from the final netlist. The lengths are read from the shift simulation of the final databases (``checks/scan_shift.sh``, tile-r7 and top-r5, SCAN PASS over 21,005 flops).
+
+==========  =====================  ===========  ==================
+Chains      Owner                  Clock        Length (flops)
+==========  =====================  ===========  ==================
+4t to 4t+3  tile t, chains 0 to 3  ``clk``      282, 282, 282, 281
+64, 65, 66  top, compute domain    ``clk``      940, 941, 939
+67          top, fabric domain     ``cfg_clk``  153
+==========  =====================  ===========  ==================
+
+Shift runs at 100 MHz in both domains, the sign-off mode ``shift`` (10 ns, ``scan_en`` and ``test_mode`` at 1). The longest chain takes 941 shift cycles, 9.41 us a load. ``scan_en`` drives the test enable of every clock gate, 229 of them (8 in each tile and 101 in the top), so shift clocks every gated register. ``test_mode`` bypasses both reset synchronizers and the compute reset's stretch, so each reset acts straight from its pin as a synchronous input of its own clock.
+
+Sign-off times only the func and shift modes. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of its own, and sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0. The chains themselves are checked by the shift simulation alone, and the project makes no test patterns.
+
+
+Idle and loop hold
+==================
+
+To enter idle, the chip drives ``eq_valid`` low, writes CONTROL bit 0 (hold) to 1 over the link, and then leaves the link without traffic. Both clocks keep running. In idle:
+
+* the input-stage gate of every tile passes no edge while ``eq_valid`` is low, and each tile's root gate closes five cycles after the last valid block entered
+* the adder tree stages close behind their valids, and the integrator and phase accumulator stop under the hold, so ``phase_code`` keeps its value
+* the lock monitor and the trace stop on their own enables
+* the trunk in the spine, each tile's tree from its clock pin to its gates, the valid flops, the fabric clock tree and any ungated registers still switch
+
+To leave idle, the chip writes CONTROL bit 0 to 0 and raises ``eq_valid``. The order is free. While held, the phase stays frozen. After release, the phase advances by the integrator on every cycle even without valid blocks, as the specification's Top loop section gives. The first block after a wake reaches ``phase_code`` 12 cycles after it is registered (``test=wake``). The idle figure above comes from this entry in ``test=workload``, measured over 400 cycles from 20 cycles after the write of the hold has completed.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of each level into ``build/handoff/<level>/`` (``tr_tile`` and ``oncilla_tr``), with a manifest of the files:
 
 * GDS and the LEF abstract
-* Liberty timing model
-* gate-level netlist
-* SPEF parasitics
-* SDC constraints for the ``func`` and ``shift`` modes
+* Liberty models for the slow, typical and fast corners, each written in a session of its own
+* the gate-level netlist, with and without supply pins
+* SPEF for each corner
+* SDC for each mode (``func`` and ``shift``)
 
 None of these views is kept in the repository.
 
-Status
-======
 
-Both levels are signed off: the tile passed a whole sign-off run (run tile-r7) and the top passed one on the tile's views (run top-r5). Flat timing through the hierarchy (top-r5 with tile-r7) gives 461.1 ps of clock insertion and 78.4 ps of skew at the slow corner, 313.6 ps and 60.4 ps at the fast one, and passes setup (+8.6 ps) and hold (+3.8 ps at the fast corner). Idle power on the final netlists with typical parasitics is 5.357 mW against 256.1 mW over the workload's load window, 2.1% (top-r5).
+Known limits
+============
+
+* DRC is judged on windows that sign-off draws. Sign-off ran the deck on 282 of the top's 1,408 windows and 36 of the tile's 70. Two more draws at each level (``--seed 2`` and ``--seed 3``) also passed, and the draws may overlap, so at most 846 of the top's windows have been checked.
+* ASAP7 has no device-level LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and it traces the tiles only to their pins.
+* The tile's RTL-to-netlist check rests 301 of its 3,401 compare points on 64 random runs of 20,000 cycles without a difference, not on a proof (tile-r7). The top's is a full proof, and both levels' final netlists are proved equal to their synthesized ones.
+* Margins are thin. Setup is +8.7 ps in the tile (tile-r7), +13.1 ps in the top (top-r5) and +8.6 ps flat. Hold at the fast corner is +5.0 ps in the tile, +8.1 ps in the top in func and +2.3 ps in shift (``rst_n`` to ``reset_reg``), and +3.8 ps flat (a scan input in tile 4).
+* Power comes from activity without cell delays, and the static IR drop was analysed at the workload run's average power, not at full load (see Static IR drop).

@@ -159,7 +159,7 @@ Control
 The top holds the control, on the fabric clock except where noted.
 
 * The packet decoder takes request words on the request link, frames them into packets and returns read data and a status word on the response link. It counts the words of a packet and keeps that count through a compute reset, so a compute reset can never turn a data word into a header. Only a fabric reset restarts framing.
-* The register crossing carries one access at a time with a four-phase level handshake. The fabric side raises ``req`` with the address, write data and write flag held in registers. The compute side, on the edge where its synchronized ``req`` is high and its ``ack`` is low, performs the one-word access, holds the read data and raises ``ack``. It lowers ``ack`` when it sees ``req`` low. The fabric side takes the read data when its synchronized ``ack`` is high, lowers ``req`` and waits for ``ack`` low before the next access.
+* The register crossing carries one access at a time with a four-phase level handshake. The fabric side raises ``req`` with the address, write data and write flag held in registers. The compute side captures the request at the first edge at which its synchronized ``req`` is high and its ``ack`` is low, performs the one-word access at the next edge, holds the read data and raises ``ack``. The interface specification, section Configuration changes during traffic, counts these edges from the fabric edge that raises ``req``. It lowers ``ack`` when it sees ``req`` low. The fabric side takes the read data when its synchronized ``ack`` is high, lowers ``req`` and waits for ``ack`` low before the next access.
 * The register file, the lock monitor and the trace are on the compute clock. The tile configuration leaves the register file through one broadcast register in the top and is registered again at each tile's north edge. ``hold``, the loads and the gains are used in the top without that delay.
 
 Each side of the crossing holds its level low in its own reset and re-arms only after it has seen its partner's level low after that reset. A low that a synchronizer shows only because it was itself reset does not count, because a partner level still high from before the reset would then start or complete a stale access. The compute side meets this through the stretch of the compute reset, since the fabric side has lowered its request before the compute side leaves reset. The fabric side meets it by re-arming only after its synchronized acknowledge has stayed low for several ``cfg_clk`` cycles, longer than an acknowledge from before the reset can take to arrive. The held address and data are not cleared while a handshake is open.
@@ -459,7 +459,11 @@ Power grid and IR drop
 
 Each tile has M1 and M2 rails on every row, with M5 and M6 straps, and its supply pins are its M6 straps. The top adds straps on M7, M8 and M9, connects its M7 straps to the tiles' M6 straps, and feeds its own rows in the spine, strip and top region by stacks from M7 down to the rails. Its supply pins are its M9 straps. The strap widths and pitches come from the IR runs.
 
+The grid stage also sets where the top's minimum-width M5 straps end, since pdngen ends a strap flush with its last cut and lands it on every rail it crosses. A strap that would land on the rail along a tile's edge, and so end inside the tile facing one of the tile's M5 shapes within 40 nm, stops at its last landing outside the tile. Every strap that ends on a bar cut to M6 runs 12 nm past it. The grid then meets M5.S.2 and V5.M5.EN.1 as drawn, and the ECO stage changes no supply wire.
+
 The static IR drop limit is 3% per rail for both levels together, since the drops add. We give 2% to the top and 1% to the tile. The top carries the whole block's current from its M9 straps across 873 um to every tile's pins, while a tile spreads only its own current over 47.52 x 132.3 um.
+
+The tile's drop is analysed at the power of its own bench's workload, a valid block in every cycle. The top's analysis counts each tile at that full-load power and its own cells at the activity of the top's workload run.
 
 
 Vt and area
@@ -479,6 +483,7 @@ Test cases
 * ``<run>.expected`` has one line per cycle k of a run, ``<eq_valid> <stimulus line> <phase_code>`` in 1, 3 and 3 hex digits.
 * ``<run>.config`` lists register writes as ``<address> <value>`` in 3 and 8 hex digits, made in file order, each completed before the next. A run without it uses the reset values.
 * ``<run>.readback`` lists register reads in the same form, expected once the run's stream has ended.
+* ``<run>.changes`` lists writes made in mid-traffic as ``<line> <address> <value>`` in 3, 3 and 8 hex digits. The line is the first block of the run computed with the written value, and the testbench times each write so that it is performed at the edge that the interface specification gives for that block.
 
 Before edge k the testbench drives ``eq_valid`` and ``eq_data`` from line k of the run, so the tiles register that block at edge k, and after edge k ``phase_code`` must equal the line's third field. A run starts after a compute reset, followed by the writes of its config file. ``eq_valid`` stays low from the reset until edge 0 and for at least 16 cycles after the last write has completed, so at edge 0 the pipeline is empty, the hold is released and the loop registers are 0 or the loaded values. A block on line k first shows on line k+11.
 
