@@ -4,7 +4,7 @@ Integration notes
 
 ``oncilla_tr`` is the timing-recovery block of the receiver, a hard macro in ASAP7 for a 1.0 GHz compute clock. The adaptive equalizer abuts its south edge and drives 128 symbols of each polarization into it every cycle. The clocking macro by the ADCs takes the 10-bit ``phase_code`` from the middle of its north edge. Inside, sixteen copies of the hardened tile ``tr_tile`` stand in one row with the top's logic between tiles 7 and 8, and software reaches the registers over a 32-bit link on the fabric clock (see the oncilla-tr interface).
 
-The figures below come from the signed-off runs and name them. tile-r7 is the tile and top-r5 the top built on tile-r7's views. Flat timing and idle power read both levels' final netlists together and are marked "top-r5 on tile-r7".
+The figures below come from the signed-off runs and name them. Release 1.0 was built and signed off from a clean checkout as tile-r8 and top-r6 (record ``runs/release-1.0.rst``). tile-r8's database is byte for byte that of tile-r7, and top-r6 differs from top-r5 only in some detailed routes, because the grid stage now draws the strap ends that top-r5's ECO stage made. Figures read only from the earlier pair name tile-r7 or top-r5. Flat timing and idle power read both levels' final netlists together and are marked "top-r6 on tile-r8".
 
 
 Outline and pins
@@ -112,7 +112,7 @@ Pin          Period, func          Period, shift  Uncertainty (hold, setup)
 ``cfg_clk``  2.5 ns, asynchronous  10 ns          75 ps, 75 ps
 ===========  ====================  =============  =========================
 
-Each clock has its own tree inside the block, from its pin to every register. ``clk`` runs as an H-tree of SLVT buffers along the north spine to each tile's centre clock pin, and the top's registers hang on a leaf matched to a tile's. Flat timing through both levels (``make check_flat_timing``, top-r5 on tile-r7) gives the latest arrival of the rising edge at each register, from the pin driven by a BUFx4, with the sign-off parasitics and 5% derates. The means come from the same netlists and parasitics.
+Each clock has its own tree inside the block, from its pin to every register. ``clk`` runs as an H-tree of SLVT buffers along the north spine to each tile's centre clock pin, and the top's registers hang on a leaf matched to a tile's. Flat timing through both levels (``make check_flat_timing``) gives the latest arrival of the rising edge at each register, from the pin driven by a BUFx4, with the sign-off parasitics and 5% derates. Insertion and skew below are those of top-r6 on tile-r8, which equal top-r5 on tile-r7's to 0.1 ps. The earliest and mean arrivals come from top-r5 on tile-r7.
 
 ===========  ======  =========  ========  ========  ==================  =======
 Clock        Corner  Registers  Earliest  Mean      Latest (insertion)  Skew
@@ -186,7 +186,7 @@ The budgets are those of ``constraints/oncilla_tr/func.sdc`` and ``shift.sdc``. 
      - 0, 3.0 ns
      - 0, 3.0 ns
 
-``scan_en`` and ``test_mode`` are held at 0 in func and at 1 in shift. Paths between the two clocks are bounded by ``set_max_delay`` of 1.0 ns without a hold check, since each ends on a synchronizer or a held register. Every budget passed at sign-off in both modes at the slow and fast corners (top-r5).
+``scan_en`` and ``test_mode`` are held at 0 in func and at 1 in shift. Paths between the two clocks are bounded by ``set_max_delay`` of 1.0 ns without a hold check, since each ends on a synchronizer or a held register. Every budget passed at sign-off in both modes at the slow and fast corners (top-r5, and top-r6 at release).
 
 
 Power
@@ -262,25 +262,25 @@ The tile has its own grid, and its supply pins are its M6 straps. The top draws 
      - 21.6 a net (see Supply pins)
      - whole die, supply pins
 
-The top's M5 straps are minimum-width wires on the M5 tracks between the pin tracks, so they block no pin. The M7 straps leave each tile's clock drop free, and nine shorter VSS straps on M7 stand over channels. The grid stage also sets the strap ends (``flow/oncilla_tr/strap_ends.tcl``, sourced by ``flow/oncilla_tr/pdn.tcl``): straps that face a tile's M5 shape stop at their last landing outside the tile, and minimum-width straps run 12 nm past their end cuts. In top-r5 the ECO stage made the same ends on the routed grid, 2 straps stopped short and 85 extended.
+The top's M5 straps are minimum-width wires on the M5 tracks between the pin tracks, so they block no pin. The M7 straps leave each tile's clock drop free, and nine shorter VSS straps on M7 stand over channels. The grid stage also sets the strap ends (``flow/oncilla_tr/strap_ends.tcl``, sourced by ``flow/oncilla_tr/pdn.tcl``): straps that face a tile's M5 shape stop at their last landing outside the tile, and minimum-width straps run 12 nm past their end cuts. In top-r6 the grid stage stopped 2 straps short and ran 85 past their end cuts, the same ends that top-r5's ECO stage made on its routed grid.
 
 Static IR drop
 --------------
 
-The limit is 3% of the supply per rail for the block's two levels together, since their drops add. We give 2% to the top and 1% to the tile. Each level is analysed at 0.7 V with ideal supplies at its own pins (M9 for the top, M6 for the tile), with the sign-off power at the typical corner, which averages the whole workload run (``test=workload``). The top's analysis counts each tile as 7.343 mW.
+The limit is 3% of the supply per rail for the block's two levels together, since their drops add. We give 2% to the top and 1% to the tile. Each level is analysed at 0.7 V with ideal supplies at its own pins (M9 for the top, M6 for the tile), at the typical corner. The tile's analysis uses the power of its own bench's workload, a valid block in every cycle. The top's counts every tile at that full-load figure, 15.162 mW, and its own cells at the average of the top's workload run.
 
 =====  ====  ===============  ======  ==================================================  =======
 Level  Rail  Drop             Budget  Worst point (um)                                    Run
 =====  ====  ===============  ======  ==================================================  =======
-top    VSS   1.287%, 9.01 mV  2%      clock trunk buffer in the spine (366.3, 139.1)      top-r5
-top    VDD   0.777%, 5.44 mV  2%      clock balancing buffer in the spine (439.5, 140.4)  top-r5
-tile   VSS   0.211%, 1.48 mV  1%      input-stage clock leaf (40.2, 2.4 in the tile)      tile-r7
-tile   VDD   0.181%, 1.26 mV  1%      the same leaf                                       tile-r7
+top    VSS   1.300%, 9.10 mV  2%      clock trunk buffer in the spine (366.3, 139.1)      top-r6
+top    VDD   0.792%, 5.54 mV  2%      clock leaf buffer in the spine (480.8, 139.3)       top-r6
+tile   VSS   0.436%, 3.05 mV  1%      input-stage clock leaf (40.2, 2.4 in the tile)      tile-r8
+tile   VDD   0.372%, 2.60 mV  1%      the same leaf (40.2, 2.2 in the tile)               tile-r8
 =====  ====  ===============  ======  ==================================================  =======
 
-By the split the chip keeps none of the 3%. The top's share counts from ideal supplies at the M9 pins, so the chip's own drop down to those pins comes on top of the block's. The measured figures use less than the split. Adding each level's worst point, which is pessimistic because the two worst points lie in different places, gives 1.50% on VSS and 0.96% on VDD, so 1.50% and 2.04% of the 3% are left.
+Adding each level's worst point, which is pessimistic because the two worst points lie in different places, gives 1.74% on VSS and 1.16% on VDD. By the split the chip keeps none of the 3%, and the measured figures leave 1.26 and 1.84 points of it unused. The top's share counts from ideal supplies at the M9 pins, so the chip's own drop down to those pins comes on top of the block's.
 
-Note that both analyses ran at the average power of the top's workload run, which is idle for part of its length. The load window alone draws 256.1 mW against the 124.2 mW average, and the tile's own bench gives 15.16 mW for a fully loaded tile against the 7.343 mW used above, both about 2.06 times as much. A static drop scales with current, so scaled by that ratio the sums would be about 3.1% on VSS and 2.0% on VDD at sustained full load. That is an estimate, and no analysis at full-load power has been run.
+The top's worst drop lies among its own cells in the spine, which are fed through the minimum-width M5 straps, and hardly depends on the tiles' current. With the tiles at the 7.343 mW that the top's workload gave them in top-r5, the top's drop was 1.287% on VSS. With 15.162 mW a tile on the same layout it was 1.300% (record ``runs/top-ir1.rst``).
 
 Power figures
 -------------
@@ -298,19 +298,27 @@ All figures are at the typical corner, from activity of the testbench's workload
    * - full load
      - 256.1 mW
      - load window of ``test=workload``, 251 to 2,170 ns, a block in every cycle
-     - top-r5 on tile-r7, final netlists with typical parasitics (``checks/idle_power.sh``)
+     - top-r6 on tile-r8, final netlists with typical parasitics (``checks/idle_power.sh``)
    * - idle
-     - 5.357 mW, 2.1% of full load (clock tree 3.15 mW, leakage 1.73 mW)
+     - 5.357 mW, 2.1% of full load (clock tree 3.15 mW, leakage 1.73 mW in top-r5 on tile-r7)
      - idle window of the same run, 3,668 to 4,068 ns (see Idle and loop hold)
      - the same
-   * - whole run
-     - 124.2 mW, of which the sixteen tiles 117.5 mW
-     - all 4,084 ns of ``test=workload``
-     - top-r5 sign-off
    * - one tile, full load
      - 15.16 mW
      - the tile bench's ``test=workload``, 1,920 blocks back to back
-     - tile-r7's layout, tile sign-off's power check
+     - tile-r8 sign-off
+   * - the top's own cells
+     - 6.7 mW
+     - all 4,084 ns of ``test=workload``
+     - top-r6 sign-off
+   * - sign-off figure of the block
+     - 249.3 mW, the top's own cells and sixteen tiles at full load
+     - as the two rows above
+     - top-r6 sign-off
+   * - whole workload run
+     - 124.2 mW, of which the sixteen tiles 117.5 mW
+     - all 4,084 ns of ``test=workload``, the tiles simulated inside the top
+     - top-r5 sign-off
 
 The idle limit is 15% of full load.
 
@@ -363,7 +371,7 @@ Together, the resets act on the link as the fabric reset and on the registers as
 Test
 ====
 
-Every flop is on one of 68 scan chains, stitched in layout, and no chain mixes the two clocks. In RTL simulation ``scan_out`` is 0, so test patterns must come from the final netlist. The lengths are read from the shift simulation of the final databases (``checks/scan_shift.sh``, tile-r7 and top-r5, SCAN PASS over 21,005 flops).
+Every flop is on one of 68 scan chains, stitched in layout, and no chain mixes the two clocks. In RTL simulation ``scan_out`` is 0, so test patterns must come from the final netlist. The lengths are read from the shift simulation of the final databases (``checks/scan_shift.sh``, tile-r8 and top-r6, SCAN PASS over 21,005 flops, the same lengths as in tile-r7 and top-r5).
 
 ==========  =====================  ===========  ==================
 Chains      Owner                  Clock        Length (flops)
@@ -394,15 +402,28 @@ To leave idle, the chip writes CONTROL bit 0 to 0 and raises ``eq_valid``. The o
 Hand-off views
 ==============
 
-``make handoff`` builds the views of each level into ``build/handoff/<level>/`` (``tr_tile`` and ``oncilla_tr``), with a manifest of the files:
+``make handoff`` builds the views of each level into ``build/handoff/tr_tile/`` and ``build/handoff/oncilla_tr/`` from the signed-off layout and sign-off run as they stand, and never reruns a layout stage. ``manifest.csv`` in each folder lists every file with its level, corner or mode, how it was made, the build folder and the commit.
 
-* GDS and the LEF abstract
-* Liberty models for the slow, typical and fast corners, each written in a session of its own
-* the gate-level netlist, with and without supply pins
-* SPEF for each corner
-* SDC for each mode (``func`` and ``shift``)
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
-None of these views is kept in the repository.
+   * - View
+     - How it is made
+   * - GDS
+     - copy of ``final.gds``; the top's holds the tiles
+   * - LEF abstract
+     - the tile's own view, against which the top was built; the top's by ``write_abstract_lef`` of ``final.odb``
+   * - Liberty, slow, typical and fast
+     - the tile's own views; the top's by ``write_timing_model``, one corner a session, with the tiles timed by their Liberty and the clock ports without a driving cell (``constraints/oncilla_tr/views.sdc``)
+   * - netlists
+     - ``write_verilog`` of ``final.odb``, without supplies (taps, fill and decaps left out) and with them
+   * - SPEF, slow, typical and fast
+     - copies of sign-off's own extraction of the layout, one file a corner
+   * - SDC, func and shift
+     - the mode's constraints read on ``final.odb`` with propagated clocks and written out, so the port delays name the reference register instead of sourcing sign-off's helper; the reasons for the exceptions stay in ``constraints/``
+
+Note that the models carry no derate, and that a timing session with a single corner should read the SPEF of that corner. None of these views is kept in the repository.
 
 
 Known limits
@@ -410,6 +431,7 @@ Known limits
 
 * DRC is judged on windows that sign-off draws. Sign-off ran the deck on 282 of the top's 1,408 windows and 36 of the tile's 70. Two more draws at each level (``--seed 2`` and ``--seed 3``) also passed, and the draws may overlap, so at most 846 of the top's windows have been checked.
 * ASAP7 has no device-level LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and it traces the tiles only to their pins.
-* The tile's RTL-to-netlist check rests 301 of its 3,401 compare points on 64 random runs of 20,000 cycles without a difference, not on a proof (tile-r7). The top's is a full proof, and both levels' final netlists are proved equal to their synthesized ones.
-* Margins are thin. Setup is +8.7 ps in the tile (tile-r7), +13.1 ps in the top (top-r5) and +8.6 ps flat. Hold at the fast corner is +5.0 ps in the tile, +8.1 ps in the top in func and +2.3 ps in shift (``rst_n`` to ``reset_reg``), and +3.8 ps flat (a scan input in tile 4).
-* Power comes from activity without cell delays, and the static IR drop was analysed at the workload run's average power, not at full load (see Static IR drop).
+* The tile's RTL-to-netlist check rests 301 of its 3,401 compare points on 64 random runs of 20,000 cycles without a difference, not on a proof (tile-r7 and tile-r8). The top's is a full proof, and both levels' final netlists are proved equal to their synthesized ones.
+* Margins are thin. Setup is +8.7 ps in the tile (tile-r8), +13.0 ps in the top (top-r6) and +8.6 ps flat. Hold at the fast corner is +5.0 ps in the tile, +8.1 ps in the top in func and +2.3 ps in shift (``rst_n`` to ``reset_reg``), and +3.8 ps flat (a scan input in tile 4).
+* Power comes from activity without cell delays, so glitch power is left out. The top's IR analysis counts its own cells at the average of its workload run, not at full load, and each tile at a figure set in the top's sign-off configuration from the tile's own run (see Static IR drop).
+* The top's Liberty view models every mode at once, without case analysis, and its LEF abstract obstructs only the drawn shapes (see Routing layers).

@@ -216,3 +216,33 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router); DRC passed on the drawn windows after the strap step
      - 23,923 top cells, 75.8% of the top's rows
      - top-r5.rst
+   * - top-ir1
+     - oncilla_tr
+     - power and IR checks on top-r5's layout with every tile at its own full-load power (15.162 mW); the top's configuration counts the tiles so from here on
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 1.300% VSS, 0.792% VDD (was 1.287%, 0.777%); power 249.3 mW
+     - top-ir1.rst
+   * - tile-r8
+     - tr_tile
+     - release 1.0 from a clean checkout: tile-r7 repeated byte for byte, whole sign-off with the release bars, SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,232 + 93 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells, 58.0% of the core
+     - release-1.0.rst
+   * - top-r6
+     - oncilla_tr
+     - release 1.0 from a clean checkout on tile-r8's views: grid stage sets the strap ends, routed clean, GDS, whole sign-off with the release bars, SIGNOFF PASS; project checks pass
+     - +13.0 (sign-off); flat +8.6
+     - 0.0
+     - +8.1 func, +2.3 shift (sign-off, FF); flat +3.8 (fast); 7,528 + 11 hold cells
+     - 0 (global routing)
+     - 0 (router); DRC passed on the drawn windows
+     - 23,923 top cells, 75.8% of the top's rows
+     - release-1.0.rst
