@@ -429,7 +429,7 @@ Note that the models carry no derate, and that a timing session with a single co
 Known limits
 ============
 
-* DRC is judged on windows that sign-off draws. Sign-off ran the deck on 282 of the top's 1,408 windows and 36 of the tile's 70. Two more draws at each level (``--seed 2`` and ``--seed 3``) also passed, and the draws may overlap, so at most 846 of the top's windows have been checked.
+* DRC is judged on windows that sign-off draws. At release it ran the deck on 282 of the top's 1,408 windows and 36 of the tile's 70. Two more draws on the top (``--seed 2`` and ``--seed 3``, top-r6) and on the tile (tile-r7, the same database as tile-r8) also passed, and the draws may overlap, so at most 846 of the top's windows have been checked.
 * ASAP7 has no device-level LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and it traces the tiles only to their pins.
 * The tile's RTL-to-netlist check rests 301 of its 3,401 compare points on 64 random runs of 20,000 cycles without a difference, not on a proof (tile-r7 and tile-r8). The top's is a full proof, and both levels' final netlists are proved equal to their synthesized ones.
 * Margins are thin. Setup is +8.7 ps in the tile (tile-r8), +13.0 ps in the top (top-r6) and +8.6 ps flat. Hold at the fast corner is +5.0 ps in the tile, +8.1 ps in the top in func and +2.3 ps in shift (``rst_n`` to ``reset_reg``), and +3.8 ps flat (a scan input in tile 4).

@@ -2,29 +2,32 @@
 
 oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 24,000 cells), which holds the loop, the configuration link, the lock monitor and the trace.
 
-![The routed top with its sixteen tiles, run top-r5](runs/oncilla_tr-r5-eco.png)
+![The routed top with its sixteen tiles, release 1.0 (run top-r6)](runs/oncilla_tr-r6-eco.png)
 
-**Both levels are signed off: SIGNOFF PASS at the tile (run tile-r7) and at the top (run top-r5, on tile-r7's views).** Every mode and corner passes at both levels, flat timing through the hierarchy passes at the slow and fast corners, and the project's own checks pass: the scan shift through all 68 chains, the four-state reset run, the SLVT share and idle against full-load power. `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
+**Release 1.0 is signed off.** `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`; later commits change only documents and run records. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
 
 ## Targets and results
 
+Figures are from the release run unless the row says otherwise: tile-r8 (the tile, whose database is byte for byte that of tile-r7) and top-r6 (the top on tile-r8's views). Flat timing and idle power read both levels' final netlists together.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +8.7 ps, top +13.1 ps at sign-off (top on the tile's views); +8.6 ps flat through the hierarchy | tile-r7, top-r5 |
-| Hold at SS and FF | slack >= 0 | tile +5.0 ps at sign-off (FF); top +8.1 ps in func and +2.3 ps in shift (FF); +3.8 ps flat (FF) | tile-r7, top-r5 |
-| Throughput | 128 symbols per polarization per cycle | 128 | bench, workload run |
-| Equalizer bus to phase code | at most 16 cycles | 12 | bench, workload run |
-| Clock insertion delay, whole block | at most 595 ps | 461.1 ps flat at the slow corner, 313.6 ps at the fast one | top-r5 on tile-r7 |
-| Clock skew, whole block | at most 100 ps | 78.4 ps flat over 20,852 registers at the slow corner, 60.4 ps at the fast one | top-r5 on tile-r7 |
-| Idle power against full load | at most 15% | 2.1%: idle 5.357 mW against 256.1 mW over the workload's load window, final netlists with typical parasitics | top-r5 on tile-r7 |
-| SLVT share of cells | at most 35% | 9.6% of the whole block (48,241 of 500,403 cells; tile 10.1%, top 0.4%) | tile-r7, top-r5 |
-| Tile utilization | 58% | 58.0% routed | tile-r7 |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz, slack >= 0 | tile +8.7 ps, top +13.0 ps at sign-off (top on the tile's views); +8.6 ps flat through the hierarchy | tile-r8, top-r6 |
+| Hold at SS and FF | slack >= 0 | tile +5.0 ps (FF); top +8.1 ps in func and +2.3 ps in shift (FF); +3.8 ps flat (FF) | tile-r8, top-r6 |
+| Throughput | 128 symbols per polarization per cycle | 128 | top bench, workload run |
+| Equalizer bus to phase code | at most 16 cycles | 12 | top bench, workload run |
+| Clock insertion delay, whole block | at most 595 ps | 461.1 ps flat at the slow corner, 313.6 ps at the fast one | top-r6 on tile-r8 |
+| Clock skew, whole block | at most 100 ps | 78.4 ps flat over 20,852 registers at the slow corner, 60.4 ps at the fast one | top-r6 on tile-r8 |
+| Idle power against full load | at most 15% | 2.1%: idle 5.357 mW against 256.1 mW over the workload's load window, final netlists with typical parasitics | top-r6 on tile-r8 |
+| SLVT share of cells | at most 35% | 9.6% of the whole block (48,241 of 500,403 cells; tile 10.1%, top 0.4%) | tile-r8, top-r6 |
+| Tile utilization | 58% | 58.0% routed | tile-r8 |
 | Channels between tiles | at most 12 um | 5.184 um (`flow/check_floorplan.tcl` on the top floorplan that CI builds from the same scripts) | CI floorplan check |
-| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.211%; top 1.287% (VSS), 0.777% (VDD) | tile-r7, top-r5 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed clean within M2 to M6; top routed clean within M2 to M7 (five router passes, 1 h 19 min on 12 threads); DRC passed at both levels | tile-r7, top-r5 |
-| Power, workload at TT | no limit | 124.2 mW averaged over the whole workload run, of which 117.5 mW the sixteen tiles | top-r5 |
+| Static IR drop | at most 3% for both levels (top 2%, tile 1%) | tile 0.436% (VSS), 0.372% (VDD) at full load; top 1.300% (VSS), 0.792% (VDD) with every tile at full load; 1.74% and 1.16% added | tile-r8, top-r6 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed clean within M2 to M6; top routed clean within M2 to M7 (five router passes); DRC passed at both levels on the windows drawn | tile-r8, top-r6 |
+| Outline | frozen at RTL freeze | 873.504 x 157.68 um (137,734 um2); tile 47.52 x 132.3 um (6,286.9 um2) | tile-r8, top-r6 |
+| Power at TT | no limit | one tile at full load 15.16 mW; the top's own cells 6.7 mW over the workload run; 249.3 mW with every tile at full load | tile-r8, top-r6 |
 
-Figures come from the runs named, recorded in `runs/`. The RTL is frozen (see below), and the outline is 873.504 x 157.68 um with tiles of 47.52 x 132.3 um.
+Function at release, by the designs' own benches alone: tile mutants 29 of 30 and control mutants 20 of 20, coverage 100% of lines and branches; top mutants 28 of 30 and control 20 of 20, coverage 98.6% of lines and 97.9% of branches.
 
 ## Layout of the repository
 
@@ -32,60 +35,55 @@ Figures come from the runs named, recorded in `runs/`. The RTL is frozen (see be
 |---|---|
 | `doc/` | specification (`plan.rst`), interface specification, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `model/` | bit-exact NumPy model and the generator of `tests/cases/` |
-| `tb/` | self-checking testbench of the top (ten runs), and the tile's own bench (`tr_tile_tb.sv`), which reads the tile's result in every cycle |
+| `model/` | bit-exact NumPy model and the generators of `tests/cases/` |
+| `tb/` | self-checking testbench of the top (eleven runs) and the tile's own bench (four runs), each checked against the model in every cycle |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the level settings |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the level settings and the hand-off views |
+| `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | table of runs and a record of each |
+| `runs/` | table of runs, a record of each, and the recorded sign-off figures |
 
 ## Tools
 
-The flow and checks need the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, which the scripts read where it lies.
+The flow and checks need the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, which the scripts read where it lies.
 
 ## Test
 
     make ci
 
-This is what CI runs (`.ci/run`, about 12 minutes on 8 threads). It checks the lock, the design description, the testbench and its mutants at both levels with `signoff run --only`, takes the tile through global placement and the top through its floorplan (against tile views written from the tile's placement) with their constraint, placement, supply, floorplan and scan checks (`flow/check_floorplan.tcl`), and runs `signoff run --early` at both levels.
+This is what CI runs (`.ci/run`, about 7 minutes on this machine with 2 threads). `.ci/run` installs Icarus Verilog, Verilator, make and Python from Debian's packages and NumPy from PyPI when they are missing. The test checks the lock, the design description, the testbench, its mutants and coverage at both levels with `signoff run --only`, takes the tile through global placement and the top through its floorplan (against tile views written from the tile's placement) with their constraint, placement, supply, floorplan and scan checks (`flow/check_floorplan.tcl`), and runs `signoff run --early` at both levels.
 
 ## Build
 
-    make DESIGN=tr_tile finish views     # tile to GDS and its views for the top
-    make DESIGN=oncilla_tr finish        # top to GDS on the tile's views
+    make DESIGN=tr_tile THREADS=12 finish views     # tile to GDS and its views for the top
+    make DESIGN=oncilla_tr THREADS=12 finish        # top to GDS on the tile's views
 
-The top's detailed routing runs to the router's own end: in top-r5 it took five passes and 1 h 19 min on 12 threads (3 h 22 min for the same passes in top-r4 on a slower machine), with the violations of the early passes in the middle of the north spine. The whole top took 1 h 40 min from synthesis to GDS, and the tile 20 minutes. `ROUTE_ITERATIONS` names the router's last pass, counted from 0 (default 64), for a shorter trial. `THREADS` pins the thread count (default 8; runs repeat exactly only at a fixed count).
+A stage reruns only when the content of its inputs changes. The grid stage sets the ends of the top's M5 straps (`flow/oncilla_tr/strap_ends.tcl`), and the ECO stage (`flow/eco.tcl`) makes only timing and electrical fixes on the routed database: Vt swaps for setup, hold and max slew. In the release run the tile took 15 minutes and the top about 1 h 10 min from synthesis to GDS on 12 threads, most of it detailed routing. `THREADS` pins the thread count (default 8); runs repeat exactly only at a fixed count. `ROUTE_ITERATIONS` names the router's last pass, counted from 0 (default 64), for a shorter trial.
 
-The ECO stage (`flow/eco.tcl`) works on the routed database: Vt swaps for setup, hold and max slew, and the power strap ends that the grid generator leaves against the tiles' edges and on the M6 straps' bar cuts (`flow/strap_ends.tcl`).
-
-Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole build elsewhere, such as `make DESIGN=tr_tile BUILD_ROOT=build/r4 finish views`.
+Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole build elsewhere.
 
 ## Sign-off
 
-    make signoff
+    make signoff               # both levels to GDS, sign-off at each, the project's own checks
+    make signoff RELEASE=1     # the same against the release bars
+    make handoff               # the hand-off views of the signed-off build
 
-This rebuilds both levels to GDS (the tile with its views first), runs `signoff run` in full at the tile and then at the top, and then the project's own checks (`make checks`): the four-state reset run, the scan shift through every chain at both levels, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power on the final netlists. With 12 threads the builds took 20 minutes (tile) and 1 h 40 min (top), and the sign-off runs 25 and 31 minutes, in runs tile-r7 and top-r5. Only SIGNOFF PASS at both levels, with the own checks passing, counts as signed off.
+`make signoff` builds both levels at 12 threads, the count of the recorded runs, runs `signoff run` on the tile beside the top's layout and then on the top, and then the project's own checks (`make checks`). The runs go to `build/signoff/tr_tile` and `build/signoff/oncilla_tr`, where the top's levels check finds the tile's run. Each run's record check compares its main figures with `runs/signoff.csv`. In the release run the whole target took 2 h 2 min after the tile's layout (record `runs/release-1.0.rst`).
 
-The signed-off runs were made with:
-
-    make DESIGN=tr_tile BUILD_ROOT=build/r6 THREADS=12 finish views
-    make DESIGN=oncilla_tr BUILD_ROOT=build/r6 THREADS=12 finish
-    signoff run signoff/tr_tile.toml -D build=build/r6 --record -j 3 --out build/signoff_r6/tr_tile
-    signoff run signoff/oncilla_tr.toml -D build=build/r6 -D views=build/r6/tr_tile/views --record -j 12 --out build/signoff_r7/oncilla_tr
-
-The top's levels check looks for the tile's run beside its own, so the tile's run folder was linked as `build/signoff_r7/tr_tile`. Their records are `runs/tile-r7.rst` and `runs/top-r5.rst`.
+`make handoff` writes the views of each level into `build/handoff/tr_tile/` and `build/handoff/oncilla_tr/` from the signed-off layout and sign-off run as they stand, with a manifest: the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (each written in a session of its own), netlists with and without supply pins, sign-off's SPEF for each corner, and the SDC of each mode. The integration notes (`doc/integration.rst`) describe them.
 
 ## Known limits
 
-- DRC is judged on windows that sign-off draws: 282 of the top's 1,408 and 36 of the tile's 70. Two more draws at each level (`--seed 2` and `--seed 3`) also passed, so at most 846 of the top's windows and all or most of the tile's have been checked; the top's other windows have not.
-- The tile's control mutants pass with the tile bench (`tb/tr_tile_tb.sv`, 17 of 20 caught), which sign-off counts as an extra bench. At a release only the design's own bench counts, and by the top's bench alone the tile's control mutants stand at 12 of 20 (60%, against 70%), so `signoff run --release` would be open on them. Three survive the tile bench: two move the edge at which a new configuration reaches the tile, which the interface specification leaves unchecked, and one reloads stage 4 with the value it already holds.
-- Margins are thin: top setup +13.1 ps and tile +8.7 ps at SS; top hold +2.3 ps in shift mode at FF (`rst_n` to the reset register) and +3.8 ps flat through the hierarchy at the fast corner.
+- DRC is judged on windows that sign-off draws: 282 of the top's 1,408 and 36 of the tile's 70 in the release run. Two more draws on top-r6 (`--seed 2` and `--seed 3`) also passed, so at most 846 of the top's windows have been checked, and the draws may overlap. The tile's database is tile-r7's, on which the same two draws passed. The top's other windows have not been checked.
 - ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and traces the tiles only to their pins.
-- The power grid script still draws the strap ends that break M5.S.2 and V5.M5.EN.1; the ECO stage mends them on every routed top (`flow/strap_ends.tcl`). The step reads the tiles' M5 shapes from their abstract.
-- Power comes from zero-delay activity, so glitch power is left out. The tile's RTL-to-netlist check rests 301 of 3,401 compare points on 20,000 random cycles, not on a proof.
+- The tile's RTL-to-netlist check proves 826 of its 1,127 registers' next states and rests the other 301 on 64 random runs of 20,000 cycles, not on a proof. The top's check is a full proof.
+- Margins are thin: top setup +13.0 ps and tile +8.7 ps at SS; top hold +2.3 ps in shift mode at FF (`rst_n` to the reset register) and +3.8 ps flat through the hierarchy at the fast corner.
+- Power comes from zero-delay activity, so glitch power is left out. The top's IR drop counts each tile at its full-load figure (15.162 mW, set in `signoff/oncilla_tr.toml` from the tile's own run, since sign-off takes no power from a block that has its own bench) and the top's own cells at the average of its workload run.
+- Three mutants survive the benches, within the bars. Tile mutant 2 holds the stage-2 gate's test enable at 1; we expect it to change no output while `scan_en` is 0, by reasoning and simulation, not by proof. Top mutant 5 leaves the trace entries unreset, which the interface specification leaves undefined after a reset. Top mutant 10 delays the fall of the compute side's acknowledge by a cycle in some clock phases, which the specification's access timing leaves free outside the write edge.
+- The top's Liberty view models every mode at once, without case analysis, and its LEF abstract obstructs only the drawn shapes, so the chip must add its own routing blockage over the outline.
 
 ## RTL freeze
 
-The RTL is frozen. The last change gave the adder tree's stage 7 a clock gate per tile and stage 8 one per group of four tiles, because the top's clock-tree stage stopped in hold repair with its worst endpoint at a capture register (`RSZ-0060`, -279.6 ps, record `runs/top-c1.rst`). The outline that the tile's 58% and the plan give is 873.504 x 157.68 um. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen. The last change gave the adder tree's stage 7 a clock gate per tile and stage 8 one per group of four tiles, because the top's clock-tree stage stopped in hold repair with its worst endpoint at a capture register (`RSZ-0060`, -279.6 ps, record `runs/top-c1.rst`). The outline that the tile's 58% and the plan give is 873.504 x 157.68 um, and the locked limits hold it as a goal at both levels. A later RTL change needs a reason from a report, a review or a failing test.
 
 Since the freeze, the tile's assertion `root_gate_closes` waits for the first reset, because top-r3's netlist simulation, which runs the tiles from their RTL with random starting states, stopped on it at the first edge. The synthesized netlist is unchanged.
