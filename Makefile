@@ -116,7 +116,8 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.hash
 # layouts are built at the thread count of the recorded runs (runs/signoff.csv),
 # since detailed routing differs with the count. The tile's sign-off runs beside the
 # top's layout. A failing sign-off does not stop the rest, and the target fails at
-# the end if any did. RELEASE=1 judges both levels against the release bars.
+# the end if any did. RELEASE=1 judges both levels against the release bars. The
+# commit that the run starts from is kept beside its results for the hand-off manifest.
 SIGNOFF_THREADS := 12
 SIGNOFF_ARGS := -D build=$(BUILD_ROOT) $(if $(filter 1,$(RELEASE)),--release)
 
@@ -139,7 +140,9 @@ signoff_top: layout_top signoff_tile
 	  echo $$? > $(SIGNOFF_ROOT)/oncilla_tr.status
 
 signoff:
+	@mkdir -p $(SIGNOFF_ROOT)
 	rm -f $(SIGNOFF_ROOT)/*.status
+	echo $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty) > $(SIGNOFF_ROOT)/commit
 	$(MAKE) -j 2 signoff_top
 	status=0; \
 	$(MAKE) -k -j 3 checks || status=1; \

@@ -8,9 +8,21 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# MODE
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # PORT DRIVERS AND LOADS
 # The clock ports get no driving cell. The timing model would count that cell's delay
 # into every arc, and the chip's clock tree drives these pins.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {phase_code[*]}]
+
+# SCAN PATH
+# The functional model carries no scan arcs. write_timing_model keeps a clock-to-output
+# arc through a false path, so the scan-out port buffers are disabled instead.
+set_false_path -from [get_ports {scan_in[*]}]
+foreach port [get_ports {scan_out[*]}] {
+  set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == output"]]
+}
