@@ -5,7 +5,7 @@
 # stages, so the layout is read as it stands and never rebuilt for its views.
 ifndef HANDOFF_LEVEL
 
-.PHONY: handoff view_checks
+.PHONY: handoff view_checks view_checks_damaged
 
 handoff:
 	$(MAKE) -f flow/handoff.mk HANDOFF_LEVEL=tr_tile 'OPENROAD=$(OPENROAD)' level_views
@@ -16,6 +16,14 @@ view_checks:
 	status=0; \
 	for level in tr_tile oncilla_tr; do \
 	  $(MAKE) -f flow/handoff.mk HANDOFF_LEVEL=$$level level_view_checks || status=1; \
+	done; \
+	exit $$status
+
+# Each view check run once on a damaged copy of a view, where it must fail.
+view_checks_damaged:
+	status=0; \
+	for level in tr_tile oncilla_tr; do \
+	  $(MAKE) -f flow/handoff.mk HANDOFF_LEVEL=$$level level_view_checks_damaged || status=1; \
 	done; \
 	exit $$status
 
@@ -45,7 +53,7 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: level_views level_view_checks
+.PHONY: level_views level_view_checks level_view_checks_damaged
 
 CORNERS := slow typical fast
 MODES := $(notdir $(basename $(MODE_SDCS)))
@@ -53,7 +61,7 @@ LAYOUT := $(BUILD_DIR)/final.odb
 SCRIPTS := flow/handoff.tcl flow/model_libraries.tcl flow/common.tcl flow/platform.tcl flow/$(DESIGN)/config.tcl
 SPEF := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 NETLISTS := $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v
-LIBERTY := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+LIBERTY := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach side,late early,$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner)_$(side).lib)))
 SDCS := $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(LIBERTY) $(NETLISTS) $(SPEF) $(SDCS)
 
@@ -106,14 +114,20 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(LAYOUT) flow/abstract.tcl $(SCRIPTS)
 
 # TIMING MODELS
 # One model a mode and corner, each written in a session of its own, since with
-# several corners loaded every model gets the slow clock-to-output. The mode's model
-# constraints (views_MODE.sdc) hold the mode's case analysis and periods, without a
-# driving cell on the clock ports.
+# several corners loaded every model gets the slow clock-to-output. A model is a pair
+# of libraries, the late arcs and the early ones, both with the block's OCV. The
+# mode's model constraints (views_MODE.sdc) hold the mode's case analysis, periods
+# and derates, without driving cells.
 define model_rule
-$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib: $(LAYOUT) $(HANDOFF_DIR)/$(DESIGN)_$(2).spef constraints/$(DESIGN)/views_$(1).sdc $(filter %_$(2).lib,$(MACRO_LIBS)) $(SCRIPTS)
-	$$(call run,HANDOFF_VIEW=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=constraints/$(DESIGN)/views_$(1).sdc $(OPENROAD) flow/handoff.tcl,handoff_$(1)_$(2))
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2)_late.lib $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2)_early.lib &: $(LAYOUT) $(HANDOFF_DIR)/$(DESIGN)_$(2).spef constraints/$(DESIGN)/views_$(1).sdc $(BUILD_DIR)/handoff/port_slews_$(2).tcl $(filter %_$(2).lib,$(MACRO_LIBS)) $(SCRIPTS)
+	$$(call run,HANDOFF_VIEW=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=constraints/$(DESIGN)/views_$(1).sdc PORT_SLEWS=$(BUILD_DIR)/handoff/port_slews_$(2).tcl $(OPENROAD) flow/handoff.tcl,handoff_$(1)_$(2))
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+
+# The input ports' slews are measured with the first mode's sign-off constraints.
+$(BUILD_DIR)/handoff/port_slews_%.tcl: $(LAYOUT) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(firstword $(MODE_SDCS)) $(MACRO_LIBS) $(SCRIPTS)
+	@mkdir -p $(BUILD_DIR)/handoff
+	$(call run,HANDOFF_VIEW=port_slews HANDOFF_CORNER=$* HANDOFF_SDC=$(firstword $(MODE_SDCS)) PORT_SLEWS=$@ $(OPENROAD) flow/handoff.tcl,handoff_port_slews_$*)
 
 # MODE CONSTRAINTS
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)/%.sdc $(LAYOUT) $(SPEF) $(MACRO_LIBS) $(SCRIPTS)
@@ -123,7 +137,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)/%.sdc $(LAYOUT) $(SPEF) $(
 # One row a file. The layout's commit is that of the sign-off run. The views' commit is
 # that of the checkout when the manifest is written, marked dirty when the checkout
 # differs from it, and the build folder is where final.odb resolves to.
-lib_source = write_timing_model of final.odb and $(DESIGN)_$(2).spef with constraints/$(DESIGN)/views_$(1).sdc$(foreach macro,$(MACROS), and $(macro)_$(2).lib)
+lib_source = write_timing_model of final.odb and $(DESIGN)_$(2).spef with constraints/$(DESIGN)/views_$(1).sdc$(foreach macro,$(MACROS), and $(macro)_$(2).lib); $(3) arcs measured again with the derates; inputs at the sign-off driver's slew without its delay
 row = echo "$(1),$(DESIGN),$(2),$(3),$(4),$$build,$$layout,$$commit";
 
 $(HANDOFF_DIR)/manifest.csv: $(SIGNOFF_ROOT)/commit
@@ -133,7 +147,7 @@ $(HANDOFF_DIR)/manifest.csv: $(SIGNOFF_ROOT)/commit
 	{ echo "file,level,view,corner or mode,made from,build folder,layout commit,views commit"; \
 	  $(call row,$(DESIGN).gds,GDS,,copy of final.gds) \
 	  $(call row,$(DESIGN).lef,LEF abstract,,flow/abstract.tcl on final.odb: outline obstructed on every layer used; signal pins and top-layer supply pins open) \
-	  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call row,$(DESIGN)_$(mode)_$(corner).lib,Liberty,$(mode) $(corner),$(call lib_source,$(mode),$(corner))))) \
+	  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach side,late early,$(call row,$(DESIGN)_$(mode)_$(corner)_$(side).lib,Liberty,$(mode) $(corner) $(side),$(call lib_source,$(mode),$(corner),$(side)))))) \
 	  $(call row,$(DESIGN).v,Verilog netlist without supplies,,write_verilog of final.odb) \
 	  $(call row,$(DESIGN)_pg.v,Verilog netlist with supplies,,write_verilog of final.odb) \
 	  $(foreach corner,$(CORNERS),$(call row,$(DESIGN)_$(corner).spef,SPEF,$(corner),copy of sign-off's parasitics/$(SIGNOFF_CORNER_$(corner)).spef from $(SIGNOFF_ROOT)/$(DESIGN))) \
@@ -155,6 +169,25 @@ level_view_checks: $(HANDOFF_DIR)/manifest.csv
 	  > $(CHECK_DIR)/abstract.log 2>&1 || status=1; \
 	tail -1 $(CHECK_DIR)/abstract.log; \
 	checks/timing_models.sh $(HANDOFF_DIR) $(DESIGN) $(CHECK_DIR)/timing_models || status=1; \
+	exit $$status
+
+# DAMAGED VIEWS
+# A pin dropped from the LEF and one renamed in a Liberty view, a signal pin buried
+# under an obstruction, and a model with one arc removed and one with an arc 20 ps
+# late. Each script passes only when its check fails on the damage itself.
+DAMAGED_DIR := $(CHECK_DIR)/damaged
+
+level_view_checks_damaged: $(HANDOFF_DIR)/manifest.csv
+	@mkdir -p $(DAMAGED_DIR)
+	@status=0; \
+	checks/view_ports_damaged.sh $(HANDOFF_DIR) $(DESIGN) $(DAMAGED_DIR)/view_ports > $(DAMAGED_DIR)/view_ports.log 2>&1 || status=1; \
+	tail -1 $(DAMAGED_DIR)/view_ports.log; \
+	PYTHON_EXE=$(PYTHON) checks/abstract_damaged.sh $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(DESIGN) \
+	  $(DAMAGED_DIR)/abstract > $(DAMAGED_DIR)/abstract.log 2>&1 || status=1; \
+	tail -1 $(DAMAGED_DIR)/abstract.log; \
+	checks/timing_models_damaged.sh $(HANDOFF_DIR) $(DESIGN) $(DAMAGED_DIR)/timing_models \
+	  > $(DAMAGED_DIR)/timing_models.log 2>&1 || status=1; \
+	tail -2 $(DAMAGED_DIR)/timing_models.log; \
 	exit $$status
 
 endif

@@ -12,8 +12,8 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# PORT DRIVERS AND LOADS
-# The clock ports get no driving cell, as in the functional model.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# PORT LOADS
+# No driving cell, since the timing model would count its delay into every arc. The
+# flow gives each input the slew of the mode constraints' driver instead.
 set_load 4 [all_outputs]
 set_load 10 [get_ports {phase_code[*]}]
