@@ -4,7 +4,7 @@ Integration notes
 
 ``oncilla_tr`` is the timing-recovery block of the receiver, a hard macro in ASAP7 for a 1.0 GHz compute clock. The adaptive equalizer abuts its south edge and drives 128 symbols of each polarization into it every cycle. The clocking macro by the ADCs takes the 10-bit ``phase_code`` from the middle of its north edge. Inside, sixteen copies of the hardened tile ``tr_tile`` stand in one row with the top's logic between tiles 7 and 8, and software reaches the registers over a 32-bit link on the fabric clock (see the oncilla-tr interface).
 
-The figures below come from the signed-off runs and name them. Release 1.0 was built and signed off from a clean checkout as tile-r8 and top-r6 (record ``runs/release-1.0.rst``). tile-r8's database is byte for byte that of tile-r7, and top-r6 differs from top-r5 only in some detailed routes, because the grid stage now draws the strap ends that top-r5's ECO stage made. Figures read only from the earlier pair name tile-r7 or top-r5. Flat timing and idle power read both levels' final netlists together and are marked "top-r6 on tile-r8".
+The figures below come from the signed-off runs and name them. Release 1.0 was built and signed off from a clean checkout as tile-r8 and top-r6 (record ``runs/release-1.0.rst``). For release 1.0.1 the build was made again from a clean checkout (tile-r9 and top-r7), and both final databases came out byte for byte those of tile-r8 and top-r6, so the figures hold for both releases (record ``runs/release-1.0.1.rst``). tile-r8's database is byte for byte that of tile-r7, and top-r6 differs from top-r5 only in some detailed routes, because the grid stage now draws the strap ends that top-r5's ECO stage made. Figures read only from the earlier pair name tile-r7 or top-r5. Flat timing and idle power read both levels' final netlists together and are marked "top-r6 on tile-r8".
 
 
 Outline and pins
@@ -79,7 +79,7 @@ VSS     41       5.4 + 21.6 k, k = 0 to 40   top-r5
 VDD     40       16.2 + 21.6 k, k = 0 to 39  top-r5
 ======  =======  ==========================  ===================
 
-The database also marks as supply pins the ends of the M1 and M2 rails and of the M6 and M8 straps at the east and west edges. The block's supply is meant to enter on M9 only, and its IR figures assume that.
+The database also marks as supply pins the ends of the M1 and M2 rails and of the M6 and M8 straps at the east and west edges. The block's supply enters on M9 only, and its IR figures assume that, so the hand-off abstract keeps only the M9 straps as supply pins and obstructs the rest.
 
 Routing layers
 --------------
@@ -99,7 +99,7 @@ M7      3.4 mm, the clock drops to the tiles        not used
 M8, M9  power only                                  not used
 ======  ==========================================  =========================
 
-The LEF abstract, as ``write_abstract_lef`` draws it from the final database, obstructs the drawn shapes on M1 to M9, widened, and leaves the space between them open. On top-r5's database the obstructions cover 92% of the outline on M1 and M2, 67% on M3, 29% on M4, 36% on M5, 28% on M6, 10% on M7, 29% on M8 and 15% on M9. The abstract alone will not keep a router off the block, so the chip must add its own routing blockage over the outline on M1 to M9.
+The hand-off abstract obstructs the whole outline on M1 to M9 apart from the signal pins and the M9 supply straps (see Hand-off views), so the chip's router keeps off the block without a blockage of its own.
 
 
 Clocks
@@ -402,29 +402,110 @@ To leave idle, the chip writes CONTROL bit 0 to 0 and raises ``eq_valid``. The o
 Hand-off views
 ==============
 
-``make handoff`` builds the views of each level into ``build/handoff/tr_tile/`` and ``build/handoff/oncilla_tr/`` from the signed-off layout and sign-off run as they stand, and never reruns a layout stage. ``manifest.csv`` in each folder lists every file with its level, corner or mode, how it was made, the build folder and the commit.
+``make handoff`` builds the views of each level into ``build/handoff/tr_tile/`` and ``build/handoff/oncilla_tr/`` from the signed-off layout and its sign-off run as they stand, never reruns a layout stage, and then runs the view checks below. ``manifest.csv`` in each folder lists every file with its level, mode and corner, how it was made, the build folder, the commit of the sign-off run that made the layout and the commit of the views. The chip takes the top's folder. The tile's folder describes the tile alone, for reuse and for review of the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 22 48
 
-   * - View
-     - How it is made
-   * - GDS
-     - copy of ``final.gds``; the top's holds the tiles
-   * - LEF abstract
-     - the tile's own view, against which the top was built; the top's by ``write_abstract_lef`` of ``final.odb``
-   * - Liberty, slow, typical and fast
-     - the tile's own views; the top's by ``write_timing_model``, one corner a session, with the tiles timed by their Liberty and the clock ports without a driving cell (``constraints/oncilla_tr/views.sdc``)
-   * - netlists
-     - ``write_verilog`` of ``final.odb``, without supplies (taps, fill and decaps left out) and with them
-   * - SPEF, slow, typical and fast
-     - copies of sign-off's own extraction of the layout, one file a corner
-   * - SDC, func and shift
-     - the mode's constraints read on ``final.odb`` with propagated clocks and written out, so the port delays name the reference register instead of sourcing sign-off's helper; the reasons for the exceptions stay in ``constraints/``
+   * - File
+     - Mode, corner
+     - Use
+   * - ``LEVEL.gds``
+     -
+     - layout, a copy of ``final.gds``; the top's holds the tiles
+   * - ``LEVEL.lef``
+     -
+     - covering abstract for placement and routing (see below)
+   * - ``LEVEL_MODE_CORNER_late.lib``
+     - func, shift; slow, typical, fast
+     - timing model, late arcs: the maximum library of the corner
+   * - ``LEVEL_MODE_CORNER_early.lib``
+     - func, shift; slow, typical, fast
+     - timing model, early arcs: the minimum library of the corner
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     -
+     - netlist without supplies (taps, fill and decaps left out), and with them
+   * - ``LEVEL_CORNER.spef``
+     - slow, typical, fast
+     - sign-off's own extraction, for timing the netlist; ASAP7 has one set of extraction rules, so the three files are the same
+   * - ``LEVEL_MODE.sdc``
+     - func, shift
+     - the mode's constraints as sign-off read them, written out on the final database with propagated clocks, so that the port delays name the reference register instead of sourcing sign-off's helper; the reasons for the exceptions stay in ``constraints/``
 
-Note that the models carry no derate, and that a timing session with a single corner should read the SPEF of that corner. None of these views is kept in the repository.
+The views that the top's own layout and sign-off read from the tile are another set, ``build/tr_tile/views/``: the tile's flow abstract and one Liberty view a corner for all modes at once. The top was built and signed off with them, so they stay as they are and are not part of the hand-off.
 
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` from the final database and sign-off's parasitics, one mode and corner a session, with the mode's case analysis (``constraints/LEVEL/views_MODE.sdc``). The tool gives one delay an arc, leaves the derates out and counts an input's driving cell into its arcs, so the flow then measures every arc again on the same timing graph and writes the pair of libraries:
+
+* Each input's setup and hold come from its worst slack with the mode's 5% derates, so the checks carry the block's OCV.
+* Each clock-to-output arc in the late library is the latest arrival with derates at each load of its table, and in the early library the earliest, so hold at the chip sees the block's shortest path. The one pin-to-pin arc (``cfg_rst_n`` to ``cfg_req_ready`` in shift, through the reset bypass) is treated the same way.
+* Every input, clocks included, has the slew that the sign-off driver (``BUFx4_ASAP7_75t_L``) gives it, but no driver delay. The chip's own driver adds its delay at the pin, from the pin capacitance that the model gives, which includes the block's wire.
+
+The functional models hold ``scan_en`` and ``test_mode`` at 0 and carry no arc to or from the scan ports. They carry ``eq_valid`` and ``eq_data`` setup and hold to ``clk``, ``clk`` to ``phase_code``, the link ports to ``cfg_clk``, and ``rst_n`` and ``cfg_rst_n`` setup and hold to their own clocks. The shift models hold both pins at 1 and carry ``scan_in`` and ``scan_out`` on their chains' clocks (chains 0 to 66 on ``clk``, chain 67 on ``cfg_clk``), beside the other ports. Neither model has an arc on ``scan_en`` or ``test_mode``, which are static in each mode. The clock pins carry the nominal insertion as clock-tree-path arcs.
+
+A timer reads the late library as the corner's maximum library and the early one as its minimum library (OpenSTA: ``read_liberty -max`` and ``read_liberty -min``). The chip must not derate the model's arcs again, since they carry the block's OCV, and it adds its own clock uncertainty. The port budgets count from the mean clock arrival at the block's registers. With the models, the chip counts them from the clock pin instead, moved by the arrival of the register that the sign-off constraints take as the reference, measured from the pin (late for a maximum delay, early for a minimum one):
+
+=============  =========  =======================  ======================
+Clock          Corner     Reference, early (ps)    Reference, late (ps)
+=============  =========  =======================  ======================
+``clk``        slow       343.0                    396.6
+``clk``        typical    268.8                    309.0
+``clk``        fast       228.5                    262.2
+``cfg_clk``    slow       57.7                     70.9
+``cfg_clk``    typical    43.1                     52.2
+``cfg_clk``    fast       35.0                     41.9
+=============  =========  =======================  ======================
+
+An input delay grows by the reference arrival and an output delay shrinks by it. For example, ``eq_data``'s 350 ps maximum at the slow corner becomes 746.6 ps after the clock edge at the ``clk`` pin.
+
+Abstract
+--------
+
+The abstract covers the whole outline with obstruction on every layer that the level uses, M1 to M9 at the top and M1 to M6 in the tile. It leaves open only the signal pins, each with its own width plus the layer's spacing on either side from the outline edge to the pin's inner end, and the supply pins on the level's top supply layer (the top's M9 straps, the tile's M6 straps). The supply pins keep only those shapes. ``flow/abstract.tcl`` finds the layers and spacings by query from the final database and the technology, and takes the macro header and pins from ``write_abstract_lef``.
+
+For the chip this means:
+
+* Nothing of the chip may be routed over the outline on M1 to M9. Signals reach the pins on M5 from outside the north and south edges, straight onto each pin.
+* The chip connects VDD and VSS only on the 81 M9 straps (see Supply pins), by its own straps or vias from above landing on them. The block's M1, M2, M6 and M8 supply shapes at its east and west edges are obstructed and must not be used.
+* Spacing around the M9 straps in the abstract is the layer's minimum, not the wider spacing that the rules ask next to wide metal, which the chip's own straps must keep.
+
+In the tile's abstract the clock pin at the tile's centre on M6 is open on M6 and reached from M7 above, which the tile does not use.
+
+View checks
+-----------
+
+``make handoff`` runs three checks on each level's folder after the views are built, and ``make view_checks_damaged`` runs each once on damaged copies, where it must fail. The results below are from the release 1.0.1 run (record ``runs/release-1.0.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - What it compares
+     - Result
+   * - ports (``checks/view_ports.py``)
+     - the netlists, the abstract, every Liberty view and both SDC files name the same ports with the same directions and bus ranges, supplies as supply pins, and every input and output has a clock, a case or a delay in each mode
+     - PASS at both levels: 17 signal ports (4,317 bits) at the top, 16 (384) in the tile. Fails on a copy with a pin dropped from the LEF and on one with a pin renamed in a Liberty view
+   * - timing models (``checks/timing_models.sh``)
+     - in a chip-level shell that instantiates the block by its models alone, with the same port budgets moved as above, the worst setup and hold slack of each port group at each mode and corner, against the same port paths timed on the netlist with sign-off's parasitics; tolerance 5 ps, fixed before the first comparison
+     - PASS at both levels: every compared group within 1.42 ps (table below). Fails on a copy of a model with ``eq_valid``'s setup arc removed and on one with a clock-to-output arc 20 ps late
+   * - abstract (``checks/abstract.py``)
+     - the abstract read back with the netlist: one pin a port, every signal pin reachable from outside the outline on its layer (the tile's clock pin from above), and every layer used obstructed over the outline apart from the pins' openings and the supply pins
+     - PASS at both levels. Top: M1 to M4 and M6 to M8 100% obstructed, M5 99.90%, M9 84.47%. Tile: M1 to M4 100%, M5 99.91%, M6 86.70%. Fails on a copy with a signal pin buried under an obstruction
+
+Not compared in the timing-model check: the scan groups in func, which the functional models leave out by design (the check fails if a model has paths there), and ``rst_n`` and ``cfg_rst_n`` in func, whose bound is a ``set_max_delay`` that ignores clock latency, which a model that folds the latency into its arcs cannot reproduce. ``scan_en`` and ``test_mode`` have no paths on either side. The worst difference of each level, over every compared group, check, mode and corner:
+
+=======  =====================  ==============  ==========  ====================
+Level    Group-checks passed    Not compared    No paths    Largest difference
+=======  =====================  ==============  ==========  ====================
+top      144                    36              24          1.4 ps
+tile     156                    12              12          0.5 ps
+=======  =====================  ==============  ==========  ====================
+
+What the checks leave open: the port check does not read the SPEF's port section or the GDS's pin labels, and it compares only bit sets where a view gives no bit order. The timing-model check judges each group's worst slack, not every pin, and only at the sign-off driver and loads; a chip driver with a very different slew meets scalar checks that were measured at the sign-off slew. The abstract check takes the covered layers from the abstract itself and uses minimum spacing.
 
 Known limits
 ============
@@ -434,4 +515,3 @@ Known limits
 * The tile's RTL-to-netlist check rests 301 of its 3,401 compare points on 64 random runs of 20,000 cycles without a difference, not on a proof (tile-r7 and tile-r8). The top's is a full proof, and both levels' final netlists are proved equal to their synthesized ones.
 * Margins are thin. Setup is +8.7 ps in the tile (tile-r8), +13.0 ps in the top (top-r6) and +8.6 ps flat. Hold at the fast corner is +5.0 ps in the tile, +8.1 ps in the top in func and +2.3 ps in shift (``rst_n`` to ``reset_reg``), and +3.8 ps flat (a scan input in tile 4).
 * Power comes from activity without cell delays, so glitch power is left out. The top's IR analysis counts its own cells at the average of its workload run, not at full load, and each tile at a figure set in the top's sign-off configuration from the tile's own run (see Static IR drop).
-* The top's Liberty view models every mode at once, without case analysis, and its LEF abstract obstructs only the drawn shapes (see Routing layers).

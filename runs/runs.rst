@@ -246,3 +246,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router); DRC passed on the drawn windows
      - 23,923 top cells, 75.8% of the top's rows
      - release-1.0.rst
+   * - tile-r9
+     - tr_tile
+     - release 1.0.1 from a clean checkout: tile-r8 repeated byte for byte, whole sign-off with the release bars, SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,232 + 93 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells, 58.0% of the core
+     - release-1.0.1.rst
+   * - top-r7
+     - oncilla_tr
+     - release 1.0.1 from a clean checkout on tile-r9's views: top-r6 repeated byte for byte, whole sign-off with the release bars, SIGNOFF PASS; project checks pass; hand-off views by mode and covering abstract, view checks pass
+     - +13.0 (sign-off); flat +8.6
+     - 0.0
+     - +8.1 func, +2.3 shift (sign-off, FF); flat +3.8 (fast); 7,528 + 11 hold cells
+     - 0 (global routing)
+     - 0 (router); DRC passed on the drawn windows
+     - 23,923 top cells, 75.8% of the top's rows
+     - release-1.0.1.rst

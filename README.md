@@ -4,11 +4,13 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 ![The routed top with its sixteen tiles, release 1.0 (run top-r6)](runs/oncilla_tr-r6-eco.png)
 
-**Release 1.0 is signed off.** `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`; later commits change only documents and run records. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
+**Release 1.0 is signed off.** `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
+
+**Release 1.0.1 reissues the hand-off views** of the same design (record `runs/release-1.0.1.rst`), commit `28e45a6`, tagged `release-1.0.1`. Nothing of the RTL, the layout flow, the sign-off constraints or the sign-off configuration changed. The build was remade for it from a clean checkout of that commit with `make signoff RELEASE=1`: SIGNOFF PASS at both levels again, with final databases byte for byte those of release 1.0 (tile-r9 and top-r7). The timing models are now one pair of libraries (late and early arcs, with the block's OCV) for each mode and corner, and the abstract covers the outline on every layer the block uses. Three view checks pass on the views and fail on damaged copies: the views agree on their ports, the models agree with the netlist timed with sign-off's parasitics to 1.4 ps against a 5 ps tolerance, and the abstract covers the outline with every pin reachable.
 
 ## Targets and results
 
-Figures are from the release run unless the row says otherwise: tile-r8 (the tile, whose database is byte for byte that of tile-r7) and top-r6 (the top on tile-r8's views). Flat timing and idle power read both levels' final netlists together.
+Figures are from the release run unless the row says otherwise: tile-r8 (the tile, whose database is byte for byte that of tile-r7) and top-r6 (the top on tile-r8's views). The rebuild for release 1.0.1 (tile-r9, top-r7) gave the same databases. Flat timing and idle power read both levels' final netlists together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +47,7 @@ Function at release, by the designs' own benches alone: tile mutants 29 of 30 an
 
 ## Tools
 
-The flow and checks need the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, which the scripts read where it lies.
+The flow and checks need the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy (and the klayout module for the abstract check), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, which the scripts read where it lies.
 
 ## Test
 
@@ -70,7 +72,7 @@ Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole 
 
 `make signoff` builds both levels at 12 threads, the count of the recorded runs, runs `signoff run` on the tile beside the top's layout and then on the top, and then the project's own checks (`make checks`). The runs go to `build/signoff/tr_tile` and `build/signoff/oncilla_tr`, where the top's levels check finds the tile's run. Each run's record check compares its main figures with `runs/signoff.csv`. In the release run the whole target took 2 h 2 min after the tile's layout (record `runs/release-1.0.rst`).
 
-`make handoff` writes the views of each level into `build/handoff/tr_tile/` and `build/handoff/oncilla_tr/` from the signed-off layout and sign-off run as they stand, with a manifest: the GDS, the LEF abstract, Liberty at the slow, typical and fast corners (each written in a session of its own), netlists with and without supply pins, sign-off's SPEF for each corner, and the SDC of each mode. The integration notes (`doc/integration.rst`) describe them.
+`make handoff` writes the views of each level into `build/handoff/tr_tile/` and `build/handoff/oncilla_tr/` from the signed-off layout and sign-off run as they stand, with a manifest that names the layout's commit and the views' commit: the GDS, a covering LEF abstract, a late and an early Liberty library for each mode (func, shift) and corner (slow, typical, fast), each written in a session of its own, netlists with and without supply pins, sign-off's SPEF for each corner, and the SDC of each mode. It then runs the view checks (`checks/view_ports.py`, `checks/timing_models.sh`, `checks/abstract.py`); `make view_checks_damaged` runs each on damaged copies, where it must fail. The integration notes (`doc/integration.rst`) describe the views, how a chip reads them and the checks' results. In release 1.0.1 the views and checks took 10 min 24 s.
 
 ## Known limits
 
@@ -80,7 +82,7 @@ Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole 
 - Margins are thin: top setup +13.0 ps and tile +8.7 ps at SS; top hold +2.3 ps in shift mode at FF (`rst_n` to the reset register) and +3.8 ps flat through the hierarchy at the fast corner.
 - Power comes from zero-delay activity, so glitch power is left out. The top's IR drop counts each tile at its full-load figure (15.162 mW, set in `signoff/oncilla_tr.toml` from the tile's own run, since sign-off takes no power from a block that has its own bench) and the top's own cells at the average of its workload run.
 - Three mutants survive the benches, within the bars. Tile mutant 2 holds the stage-2 gate's test enable at 1; we expect it to change no output while `scan_en` is 0, by reasoning and simulation, not by proof. Top mutant 5 leaves the trace entries unreset, which the interface specification leaves undefined after a reset. Top mutant 10 delays the fall of the compute side's acknowledge by a cycle in some clock phases, which the specification's access timing leaves free outside the write edge.
-- The top's Liberty view models every mode at once, without case analysis, and its LEF abstract obstructs only the drawn shapes, so the chip must add its own routing blockage over the outline.
+- The timing models give scalar checks, measured at the sign-off driver's slew, and the model check compares each port group's worst slack, not every pin. `rst_n` and `cfg_rst_n` in func are bounded by a `set_max_delay` that ignores clock latency, which the models cannot carry, and are not compared. The abstract keeps the layer's minimum spacing around the M9 straps, not the wide-metal spacing.
 
 ## RTL freeze
 
