@@ -146,6 +146,17 @@ Timing models. The tolerance is 5 ps on each group's worst setup and worst hold 
 
 The full tables, one row a group, check, mode and corner, are ``runs/release-1.0.1-timing-models-oncilla_tr.csv`` and ``runs/release-1.0.1-timing-models-tr_tile.csv``, written by ``checks/timing_models.sh`` in this run. Before the models were measured again, the same check found the model's slack 15 to 50 ps better than the netlist's at the slow corner and up to 255 ps better for hold at ``cfg_req_ready`` and ``cfg_rsp_valid``.
 
+Repeat on a new machine
+-----------------------
+
+The machine that made tile-r9 and top-r7 was replaced before the release was handed in, and its build went with it. We repeated the three commands on the new machine from a clean clone of 85a60e7 (this record's first commit, which changes only documents) in ``/var/cache/oncilla-tr/rel101b``. We call these runs tile-r10 and top-r8.
+
+* ``make signoff RELEASE=1``, 2 h 15 min: SIGNOFF PASS tr_tile (27 passed) and oncilla_tr (29 passed), record check 15 of 15 and 22 of 22, levels PASS, and every project check PASS. The sign-off figures are those of release 1.0 to the last digit (``setup_slack_ns=0.013015 hold_slack_ns=0.002309`` at the top, ``0.00868`` and ``0.005044`` in the tile), as are the layout log lines above and the flat figures (setup +8.6 ps, hold +3.8 ps, insertion 461.1 ps and skew 78.4 ps at the slow corner).
+* ``make handoff``, 9 min 22 s: the six view checks PASS, and both timing-model tables are byte for byte the CSV files committed here.
+* ``make view_checks_damaged``, 6 min 34 s: every damaged copy failed, with the same lines as above.
+
+The old machine's checksums were not kept, so this repeat is judged by the figures and tables and not byte for byte. Its manifests mark both commits ``-dirty`` because the run's own log files were written into the checkout, where ``git status`` lists them as untracked. No tracked file was changed.
+
 Not checked
 -----------
 

@@ -266,3 +266,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router); DRC passed on the drawn windows
      - 23,923 top cells, 75.8% of the top's rows
      - release-1.0.1.rst
+   * - tile-r10
+     - tr_tile
+     - release 1.0.1 repeated on a new machine from a clean checkout: sign-off figures of tile-r9 to the last digit, SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,232 + 93 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells, 58.0% of the core
+     - release-1.0.1.rst
+   * - top-r8
+     - oncilla_tr
+     - release 1.0.1 repeated on a new machine on tile-r10's views: same log lines and sign-off figures as top-r7, SIGNOFF PASS; project checks pass; view checks pass with the same timing-model tables
+     - +13.0 (sign-off); flat +8.6
+     - 0.0
+     - +8.1 func, +2.3 shift (sign-off, FF); flat +3.8 (fast); 7,528 + 11 hold cells
+     - 0 (global routing)
+     - 0 (router); DRC passed on the drawn windows
+     - 23,923 top cells, 75.8% of the top's rows
+     - release-1.0.1.rst

@@ -6,7 +6,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 **Release 1.0 is signed off.** `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
 
-**Release 1.0.1 reissues the hand-off views** of the same design (record `runs/release-1.0.1.rst`), commit `28e45a6`, tagged `release-1.0.1`. Nothing of the RTL, the layout flow, the sign-off constraints or the sign-off configuration changed. The build was remade for it from a clean checkout of that commit with `make signoff RELEASE=1`: SIGNOFF PASS at both levels again, with final databases byte for byte those of release 1.0 (tile-r9 and top-r7). The timing models are now one pair of libraries (late and early arcs, with the block's OCV) for each mode and corner, and the abstract covers the outline on every layer the block uses. Three view checks pass on the views and fail on damaged copies: the views agree on their ports, the models agree with the netlist timed with sign-off's parasitics to 1.4 ps against a 5 ps tolerance, and the abstract covers the outline with every pin reachable.
+**Release 1.0.1 reissues the hand-off views** of the same design (record `runs/release-1.0.1.rst`), commit `28e45a6`, tagged `release-1.0.1`. Nothing of the RTL, the layout flow, the sign-off constraints or the sign-off configuration changed. The build was remade for it from a clean checkout of that commit with `make signoff RELEASE=1`: SIGNOFF PASS at both levels again, with final databases byte for byte those of release 1.0 (tile-r9 and top-r7). The same three commands, repeated on a new machine from a clean checkout of 85a60e7, gave the same sign-off figures and timing-model tables (tile-r10 and top-r8). The timing models are now one pair of libraries (late and early arcs, with the block's OCV) for each mode and corner, and the abstract covers the outline on every layer the block uses. Three view checks pass on the views and fail on damaged copies: the views agree on their ports, the models agree with the netlist timed with sign-off's parasitics to 1.4 ps against a 5 ps tolerance, and the abstract covers the outline with every pin reachable.
 
 ## Targets and results
 
