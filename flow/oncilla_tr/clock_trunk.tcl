@@ -154,8 +154,10 @@ utl::info FLW 134 "[llength [concat {*}[dict values $spine_sinks]]] top clock pi
 # SEVENTEENTH LEAF
 # The top's own clock pins hang on a chain that repeats the segment lengths from the root
 # to tile 0, alternately west and east of the root, so that its buffers and wire match a
-# tile's path. The clock tree step builds their tree below it. The chain stops two
-# segments short, since the gated trees below it are deeper than the spine leaves'.
+# tile's path. The clock tree step builds their tree below it, which stands in for a
+# tile's own tree. The chain has every segment of the tile's path: with two segments
+# fewer, the top's registers came out 45 ps ahead of the tiles' at the slow corner and
+# 41 ps at the fast one, and every equalizer bit paid that gap in hold delay (top-r9).
 set path {}
 set first 0
 set last [expr {[llength $leaves] - 1}]
@@ -168,7 +170,7 @@ while {1} {
 set net [$block findNet clock_trunk_0_[expr {[llength $leaves] - 1}]_net]
 set x $centre
 set direction -1
-set chain [lrange $path 1 end-2]
+set chain [lrange $path 1 end]
 foreach length $chain index [lsearch -all $chain *] {
   set x [expr {$x + $direction * $length}]
   set direction [expr {-$direction}]

@@ -110,8 +110,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Compute flops are cut into three chains by x.
-set compute [lmap entry [lsort -integer -index 0 $compute] { lindex $entry 1 }]
+# Compute flops are cut into three chains by x. Flops behind one clock gate follow each
+# other in a chain, since the trees behind two gates differ by more than a shift path's
+# hold margin, and a chain that went back and forth between them took a hold cell at
+# nearly every flop (2,045 of the top's 7,579 in top-r9). The gates' groups go in order
+# of their centres in x, each group serpentine from north to south.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
+set groups [dict create]
+foreach entry $compute {
+  lassign $entry x flop
+  dict lappend groups [clock_group $flop] $flop
+}
+set keyed {}
+dict for {group flops} $groups {
+  set centre [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex [centre $flop] 0 }]] / [llength $flops]}]
+  lappend keyed [list $centre [serpentine $flops $strip_height 1]]
+}
+set compute [concat {*}[lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]]
 set length [expr {int(ceil([llength $compute] / 3.0))}]
 set chains [dict create]
 for {set part 0} {$part < 3} {incr part} {
@@ -133,13 +157,17 @@ foreach chain [dict keys $chains] {
 }
 
 # STITCHING
-# Each chain runs from its north input down in strips, serpentine within a strip, and
-# back up to its north output. SDFH has only QN, so the shifted data inverts at every flop.
+# The fabric chain runs from its north input down in strips, serpentine within a strip,
+# and back up to its north output; the compute chains keep the order of their groups.
+# SDFH has only QN, so the shifted data inverts at every flop.
 dict for {chain members} $chains {
-  set half [expr {[llength $members] / 2}]
-  set by_x [lmap entry [lsort -integer -index 0 [lmap flop $members { list [lindex [centre $flop] 0] $flop }]] { lindex $entry 1 }]
-  set order [keep_synchronizers [concat [serpentine [lrange $by_x 0 [expr {$half - 1}]] $strip_height 1] \
-    [serpentine [lrange $by_x $half end] $strip_height 0]]]
+  if {$chain == 67} {
+    set half [expr {[llength $members] / 2}]
+    set by_x [lmap entry [lsort -integer -index 0 [lmap flop $members { list [lindex [centre $flop] 0] $flop }]] { lindex $entry 1 }]
+    set members [concat [serpentine [lrange $by_x 0 [expr {$half - 1}]] $strip_height 1] \
+      [serpentine [lrange $by_x $half end] $strip_height 0]]
+  }
+  set order [keep_synchronizers $members]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
