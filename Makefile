@@ -21,7 +21,7 @@ YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGES := synth floorplan global_place place cts route eco finish views
 
-.PHONY: all $(STAGES) clock_trunk signoff ci ci_flow ci_signoff ci_function ci_early level_checks FORCE
+.PHONY: all $(STAGES) clock_trunk hold_report signoff ci ci_flow ci_signoff ci_function ci_early level_checks FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -97,6 +97,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 clock_trunk: $(BUILD_DIR)/floorplan.odb
 	$(call run,$(OPENROAD) flow/$(DESIGN)/clock_trunk_timing.tcl,clock_trunk)
 
+# HOLD REPORT
+# The hold cells of a stage's database by the endpoints that they delay, and the hold
+# checks of the equalizer bus, in reports/STAGE.hold.txt.
+HOLD_STAGE ?= final
+
+hold_report:
+	$(call run,HOLD_STAGE=$(HOLD_STAGE) $(OPENROAD) flow/hold_report.tcl,hold_report_$(HOLD_STAGE))
+
 # VIEWS
 # The abstract and one Liberty view a corner of the routed block (VIEW_STAGE), each
 # corner in a session of its own, since with several corners loaded every view gets
@@ -118,6 +126,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.hash
 # top's layout. A failing sign-off does not stop the rest, and the target fails at
 # the end if any did. RELEASE=1 judges both levels against the release bars. The
 # commit that the run starts from is kept beside its results for the hand-off manifest.
+# The hold reports of both final databases follow the checks.
 SIGNOFF_THREADS := 12
 SIGNOFF_ARGS := -D build=$(BUILD_ROOT) $(if $(filter 1,$(RELEASE)),--release)
 
@@ -146,6 +155,8 @@ signoff:
 	$(MAKE) -j 2 signoff_top
 	status=0; \
 	$(MAKE) -k -j 3 checks || status=1; \
+	$(MAKE) DESIGN=tr_tile THREADS=4 hold_report || status=1; \
+	$(MAKE) DESIGN=oncilla_tr THREADS=4 hold_report || status=1; \
 	for level in tr_tile oncilla_tr; do \
 	  echo "$$level: signoff exit $$(cat $(SIGNOFF_ROOT)/$$level.status)"; \
 	  [ "$$(cat $(SIGNOFF_ROOT)/$$level.status)" = 0 ] || status=1; \

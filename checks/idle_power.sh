@@ -58,3 +58,12 @@ if ! grep -q '^PASS idle_power' $build/power.log; then
   echo "FAIL idle_power: see $build/power.log"
   exit 1
 fi
+
+# BREAKDOWN
+# Both windows' power by level, class and Vt, which must add up to the design's total.
+ACTIVITY_DIR=$build sta -no_init -exit -threads ${THREADS:-4} checks/power_breakdown.tcl > $build/breakdown.log 2>&1 || true
+if ! grep -q '^idle: ' $build/breakdown.log || grep -q '^FAIL' $build/breakdown.log; then
+  echo "FAIL idle_power: no power breakdown, see $build/breakdown.log"
+  exit 1
+fi
+sed -n '/^power at the typical corner/,$p' $build/breakdown.log

@@ -192,7 +192,7 @@ shift    1            1               scan shift at 100 MHz in both domains
 
 Setup is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF. The two clocks are asynchronous in both modes. Every path between them passes a two-flop synchronizer or is a held register qualified by one, and each such path is bounded by ``set_max_delay`` of 1.0 ns with no hold check.
 
-Every flop is on a scan chain, and no chain mixes the two clocks. Each tile has 4 chains on ``clk``. The top adds 3 chains on ``clk`` and 1 on ``cfg_clk``. Every clock gate takes ``scan_en`` on its test enable, so shift reaches every gated register. ``test_mode`` bypasses the reset synchronizers and the stretch.
+Every flop is on a scan chain, and no chain mixes the two clocks. Each tile has 4 chains on ``clk``. The top adds 3 chains on ``clk`` and 1 on ``cfg_clk``. In the top's compute chains the flops behind one clock gate follow each other, because a shift step from one gated tree to another needs a hold cell. Every clock gate takes ``scan_en`` on its test enable, so shift reaches every gated register. ``test_mode`` bypasses the reset synchronizers and the stretch.
 
 
 Resets
@@ -347,9 +347,9 @@ Clock tree
 
 The top's registers in the spine, away from the top region, are the captures of the tile results (stage 7) and the partial sums of stage 8. They hang on spine leaves, one beside each tile leaf that has such registers near it, each a chain of three buffers that stands in for the tile's own tree. Stage 7 has a clock gate for each tile and stage 8 one for each group of four tiles, so every gate stands with its registers. A single gate for sixteen captures spread over 650 um put its registers 300 ps behind the tiles, and the hold repair that followed ran out of buffers (the tree stage after run top-p1).
 
-The seventeenth leaf repeats the segment lengths of the trunk from the root to a tile leaf but stops two segments short, about 40 ps early at the slow corner, because the top's registers in the middle sit behind clock gates and a deeper tree than a spine leaf's. With it, the top's registers arrived within 384 to 444 ps at the slow corner on estimated wires, against tile clock pins at 311 to 318 ps and a tile tree of about 130 ps (runs top-c2, tile-r4).
+The seventeenth leaf repeats every segment of the trunk from the root to a tile leaf, so the top's local tree starts level with a tile's clock pin and stands in for the tile's drop and its own tree. The top's local trees use SLVT buffers like the tiles', so that top and tile registers move alike between the corners. In release 1.0 the leaf stopped two segments short and its trees used LVT buffers, which put the top's registers 39 ps ahead of the tiles' at both corners (run top-r9). The equalizer bus counts from the top's mean, so every bus bit paid that gap in hold delay.
 
-The tree builder balances each net's tree alone, so registers behind a clock gate arrive later than ungated ones on the same net. After the tree is built, the flow delays every leaf net whose registers all arrive more than 60 ps ahead of the latest top register by a buffer, round by round, which keeps the top's registers within a 60 ps window.
+The tree builder balances each net's tree alone, so registers behind a clock gate arrive later than ungated ones on the same net. After the tree is built, the flow brings the top's registers to the tiles'. The target is the mean arrival at the sixteen tile clock pins plus the middle of a tile's own tree, taken from the earliest and latest register arrival in the tile's timing model, each register midway between its early and late arrival at the slow corner. Every leaf net whose registers all arrive more than 15 ps ahead of the target is delayed by SLVT buffers, one for each 20 ps of its gap, round by round. On estimated wires the target was 412.9 ps and the top's registers came to 397.0 to 434.1 ps, with a mean of 417.5 ps (run top-r10).
 
 =================================================================  =========  ======
 Budget                                                             Insertion  Skew

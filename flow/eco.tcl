@@ -125,9 +125,21 @@ proc worst_hold_through {cell} {
   return $worst
 }
 
+# A load pin is over the limit where the net's wire slows the edge, and the net's
+# driver is the cell to change (top-r10: a BUFx3 far out on a broadcast net at 339.2 ps,
+# driven by an LVT inverter).
+proc slew_driver {name} {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] eq "output"} { return [get_cells -of_objects $pin] }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} { return {} }
+  return [get_cells -of_objects $drivers]
+}
+
 set sharpened 0
 foreach pin [max_slew_violators] {
-  set cell [get_cells -of_objects [get_pins $pin]]
+  set cell [slew_driver $pin]
+  if {[llength $cell] == 0} continue
   set master [get_property $cell ref_name]
   if {![string match *$lvt_tag $master]} continue
   set faster [get_lib_cells -quiet */[regsub "$lvt_tag\$" $master $slvt_tag]]

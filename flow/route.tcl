@@ -22,6 +22,13 @@ estimate_parasitics -global_routing
 # The nets are routed afresh after repair. The incremental router reported congestion
 # on the repaired tile (GRT-0116) where a full pass, at under a quarter of the
 # resources, finds none, and a pass takes seconds.
+# A level that repairs slew with a margin in placement repairs it again on the global
+# routes. A broadcast net of the top whose loads lie 160 um apart came out of routing
+# at 339 ps of slew at its far load against the 320 ps limit, with its driver already
+# sized (top-r10).
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+}
 repair_timing -setup -repair_tns 100
 
 # A hand-built line's port buffer is untouchable, and hold repair stops (RSZ-3009)

@@ -156,8 +156,8 @@ utl::info FLW 134 "[llength [concat {*}[dict values $spine_sinks]]] top clock pi
 # to tile 0, alternately west and east of the root, so that its buffers and wire match a
 # tile's path. The clock tree step builds their tree below it, which stands in for a
 # tile's own tree. The chain has every segment of the tile's path: with two segments
-# fewer, the top's registers came out 45 ps ahead of the tiles' at the slow corner and
-# 41 ps at the fast one, and every equalizer bit paid that gap in hold delay (top-r9).
+# fewer, the top's registers came out 39 ps ahead of the tiles' at both corners, and
+# every equalizer bit paid that gap in hold delay (top-r9).
 set path {}
 set first 0
 set last [expr {[llength $leaves] - 1}]
