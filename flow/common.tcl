@@ -50,14 +50,29 @@ proc read_flow_constraints {} {
 
 # HOLD REPAIR
 # A level may free delay cells, which the platform bars, for hold repair alone, since
-# one of them gives the delay of several buffers.
+# one of them gives the delay of several buffers. An untouchable port buffer, such as
+# a hand-built line's, stops hold repair (RSZ-3009) when it is the port net's only
+# load, so those buffers are freed for hold repair alone, which buffers in front of
+# them (top-r4).
 proc repair_hold {} {
   global hold_buffer_percent hold_delay_cells
   if {[info exists hold_delay_cells]} {
     set delay_cells [get_lib_cells $hold_delay_cells]
     unset_dont_use $delay_cells
   }
+  set port_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        lappend port_buffers $inst
+      }
+    }
+  }
+  foreach inst $port_buffers { $inst setDoNotTouch 0 }
   repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent
+  foreach inst $port_buffers { $inst setDoNotTouch 1 }
   if {[info exists hold_delay_cells]} {
     set_dont_use $delay_cells
   }

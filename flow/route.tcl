@@ -30,24 +30,7 @@ if {[info exists repair_slew_margin]} {
   repair_design -slew_margin $repair_slew_margin
 }
 repair_timing -setup -repair_tns 100
-
-# A hand-built line's port buffer is untouchable, and hold repair stops (RSZ-3009)
-# when it finds no other load on the port's net. Those buffers are freed for hold
-# repair alone, which buffers in front of them (top-r4).
-set block [ord::get_db_block]
-set port_buffers {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {[$term isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
-      lappend port_buffers $inst
-    }
-  }
-}
-foreach inst $port_buffers { $inst setDoNotTouch 0 }
 repair_hold
-foreach inst $port_buffers { $inst setDoNotTouch 1 }
 detailed_placement
 global_route -critical_nets_percentage 1 -resistance_aware \
   -congestion_report_file $build/reports/route.congestion_repaired.rpt -verbose

@@ -122,3 +122,25 @@ foreach inst [concat [list $port_buffer] [lmap index [lsort -integer [dict keys 
 }
 utl::info FLW 164 "eq_valid line: [llength $old_buffers] placer buffers taken out, [dict size $repeaters] repeaters in row\
   [$line_row getName], fed by [$port_buffer getName]"
+
+# EQUALIZER BUS PORT BUFFERS
+# Each eq_data bit must reach its tile's input register some picoseconds after the
+# mean clock arrival of the whole block at the fast corner, which the tiles' own hold
+# buffers and a BUFx2 at the port leave a little short of: in top-r10, with no hold
+# cell of the top's on a bit, flat timing gave -1.9 ps into tile 4. The port buffer
+# that every bit needs anyway is an HB3 delay cell instead, which gives those
+# picoseconds without a cell more. It is kept from repair.
+set bus_buffer [$db findMaster HB3xp67_ASAP7_75t_L]
+set bus_buffers 0
+foreach port [$block getBTerms] {
+  if {![string match {eq_data\[*} [$port getName]]} continue
+  set loads [lmap term [[$port getNet] getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+  if {[llength $loads] != 1} {
+    utl::error FLW 165 "[$port getName] drives [llength $loads] cells, not its port buffer alone"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  $buffer swapMaster $bus_buffer
+  $buffer setDoNotTouch 1
+  incr bus_buffers
+}
+utl::info FLW 166 "equalizer bus: $bus_buffers port buffers are [$bus_buffer getName]"
