@@ -57,7 +57,7 @@ cts_INPUTS := flow/cts.tcl flow/reports.tcl $(call level_scripts,clock_tree.tcl 
 route_INPUTS := flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/cts.odb
 eco_INPUTS := flow/eco.tcl flow/reports.tcl $(OPENROAD_COMMON) $(BUILD_DIR)/route.odb
 finish_INPUTS := flow/finish.tcl $(OPENROAD_COMMON) $(filter %.lef,$(MACRO_VIEWS)) $(MACRO_GDS) $(BUILD_DIR)/eco.odb
-views_INPUTS := flow/views.tcl $(VIEW_SDC) $(COMMON) flow/common.tcl $(BUILD_DIR)/$(VIEW_STAGE).odb \
+views_INPUTS := flow/views.tcl $(VIEW_SDC) $(firstword $(MODE_SDCS)) $(COMMON) flow/common.tcl $(BUILD_DIR)/$(VIEW_STAGE).odb \
   $(if $(filter route eco,$(VIEW_STAGE)),$(BUILD_DIR)/route.spef)
 
 synth_TOOL := $(YOSYS) -V
@@ -108,7 +108,8 @@ hold_report:
 # VIEWS
 # The abstract and one Liberty view a corner of the routed block (VIEW_STAGE), each
 # corner in a session of its own, since with several corners loaded every view gets
-# the slow clock-to-output.
+# the slow clock-to-output. Each corner's input slews are measured first, in a
+# session of their own, with the first mode's driving cells.
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
@@ -117,6 +118,7 @@ views: $(VIEW_FILES)
 $(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/views.hash
 	$(call run,VIEW=abstract $(OPENROAD) flow/views.tcl,views_abstract)
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.hash
+	$(call run,VIEW=slews_$* SLEW_SDC=$(firstword $(MODE_SDCS)) $(OPENROAD) flow/views.tcl,views_slews_$*)
 	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
 
 # SIGN-OFF RUN

@@ -7,8 +7,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# PORT DRIVERS AND LOADS
-# The clock port gets no driving cell. The timing model would count that cell's delay
-# into every arc, and at the top the clock tree drives the pin.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# PORT LOADS
+# No driving cell, on the clock or any input: the timing model would count the cell's
+# delay into every arc, which makes each input's hold requirement read smaller by that
+# delay, and at the top the clock tree and the top's own port buffers drive the pins.
+# The flow gives each data input the slew of the mode constraints' driving cell instead
+# (flow/views.tcl).
 set_load 4 [all_outputs]
