@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before design work the plan was read against the statement of work, using only those two documents. Each row is one finding: the failing case worked through with its figures, the change made to the plan, and the test or run that covers it. DR-1 to DR-10 come from that reading, DR-11 to DR-13 from a reading of the revised plan, and DR-14 to DR-18 from a reading of the changed clock structure and tile size after the first layouts. Bench runs are named by their ``test`` plusarg, project checks by their make target or script, and layout runs by their record. Figures of the finished design come from release 1.0 (tile-r8 and top-r6), and earlier runs are named where they show how a fix came about.
+Before design work the plan was read against the statement of work, using only those two documents. Each row is one finding: the failing case worked through with its figures, the change made to the plan, and the test or run that covers it. DR-1 to DR-10 come from that reading, DR-11 to DR-13 from a reading of the revised plan, DR-14 to DR-18 from a reading of the changed clock structure and tile size after the first layouts, and DR-19 from the hold cells of release 1.0's top. Bench runs are named by their ``test`` plusarg, project checks by their make target or script, and layout runs by their record. Figures of the finished design come from release 1.0 (tile-r8 and top-r6), and earlier runs are named where they show how a fix came about.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ Before design work the plan was read against the statement of work, using only t
      - With the top's registers 230 ps ahead of the tiles', the 0 ps minimum input delay on the equalizer bus left about 200 ps of hold on each of 4,097 bits, about 20,000 cells.
      - moderate
      - The matched leaf of DR-7 puts the mean at the tile registers, which leaves about one hold buffer a bit, budgeted in the tile area. The 0 ps minimum stays.
-     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs. The tile took 1,230 hold buffers, almost all on its ports (run tile-r2). The top's repair stopped at its buffer limit after 3,809 (run top-p1); with the delay cells freed it completes, with 7,325 hold cells at the top and 1,330 in each tile (runs top-r3, tile-r4), and 7,539 at the top (7,528 after the tree, 11 after global routing) and 1,325 in each tile (1,232 and 93) in the release runs top-r6 and tile-r8, as in top-r5 and tile-r7.
+     - Hold at the slow and fast corners after clock-tree synthesis at both levels, with the count of inserted hold buffers recorded in the runs. The tile took 1,230 hold buffers, almost all on its ports (run tile-r2). The top's repair stopped at its buffer limit after 3,809 (run top-p1); with the delay cells freed it completes, with 7,325 hold cells at the top and 1,330 in each tile (runs top-r3, tile-r4), and 7,539 at the top (7,528 after the tree, 11 after global routing) and 1,325 in each tile (1,232 and 93) in the release runs top-r6 and tile-r8, as in top-r5 and tile-r7. After DR-19's fix the top holds 633 hold cells, none on ``eq_data``, over the same tiles (run top-r11).
    * - DR-10
      - A 47.5 um tile is 879.6 sites and a 52.5 um pitch is 1,093.75 M5 tracks, so three tile slices in four fall off the top's M5 tracks.
      - minor
@@ -103,3 +103,8 @@ Before design work the plan was read against the statement of work, using only t
      - minor
      - The plan measures utilization on the routed tile with every tree, repair and hold buffer, and gives the drop as 76 um and the LVT trunk estimate as 440 ps.
      - Floorplan check (``flow/check_floorplan.tcl``) on the final tile: 58.0%, 3,629 um2 of cells in a core of 6,261 um2 (tile-r8, as in tile-r7 and tile-r4).
+   * - DR-19
+     - Release 1.0's top put 7,539 hold cells on its own level, 31% of its placed cells: 5,265 HB4 delay cells on ``eq_data`` and 2,045 on the top's scan inputs in the tree stage (run top-r9). The top's registers, the reference of the bus's 0 ps minimum, arrived 39 ps ahead of the tiles' at both corners, so every bus bit paid that gap on top of the tiles' own 1,232 port hold buffers. The seventeenth leaf was two segments shorter than a tile's path, and balancing padded only nets more than 60 ps ahead of the latest top register. The top's scan chains crossed from one gated tree to another at almost every step. The tile's timing model also counted its inputs' driving cell into each hold requirement, so the top read the bus's hold about 1.5 ps better than flat timing at the fast corner.
+     - moderate
+     - The leaf's chain takes every segment of a tile's path, the top's local trees are SLVT, balancing pads the top's nets to the tiles' mean arrival, and the scan chains keep each clock gate's flops together. Each bus bit's port buffer is an HB3 delay cell kept from repair, which gives the few picoseconds that flat timing needs beyond the tiles' hold buffers. The tile's view for the flow takes its inputs' slews without the driver. The bus's reference and its 0 ps minimum are unchanged.
+     - ``make hold_report`` on the top's tree-stage and final databases, counted by endpoint group (runs top-r9, top-c3, top-r10, top-r11). Flat timing at the fast corner with the bus launched at the block's mean (``make check_flat_timing``, top-r11 on tile-r13): every equalizer bit meets hold; three top scan inputs into tiles 10 and 11 miss by up to 1.3 ps, listed as pending; insertion 480.7 ps and skew 61.3 ps at the slow corner. Release 1.1 record.

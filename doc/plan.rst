@@ -294,7 +294,7 @@ The top's 15,000 cells are about 1,710 um2. At 58% over the tile's height that i
 
 The north spine carries the top's horizontal runs on M4 and M6, with repeaters in its rows. The worst cut is beside the top region, where 8 tiles' results (160 nets), the configuration broadcast and the reset (97 nets), ``scan_en`` and the clock trunk cross, about 260 nets. 75 rows (20.25 um) give 421 M4 and 316 M6 tracks, so the runs use about 35% of them and leave room for power and pin access.
 
-The south strip holds one port buffer per bit of ``eq_data``, directly below its tile, and the repeaters of the ``eq_valid`` line. 256 BUFx2 cells under one tile are 18.7 um2, and 19 rows (5.13 um) keep them under 8% of the strip so each buffer can sit in its own bit's column.
+The south strip holds one port buffer per bit of ``eq_data``, directly below its tile, and the repeaters of the ``eq_valid`` line. Each port buffer is an HB3 delay cell, kept from repair, because flat timing at the fast corner needs a few picoseconds on each bit beyond the tiles' own hold buffers (about 30 ps from an HB3 against 12 ps from a BUFx2, run top-r10). 256 HB3 cells under one tile are 22.4 um2, and 19 rows (5.13 um) keep them near 9% of the strip so each buffer can sit in its own bit's column.
 
 Channels between tiles are 12 grid steps (5.184 um), within the 12 um limit for plain channels. They hold no rows, and the top routes nothing through them below M7. The same channel separates the top region from tiles 7 and 8.
 
@@ -409,7 +409,7 @@ Top
      - 0, 3.0 ns
      - 0, 3.0 ns
 
-Every input is driven by a BUFx4 and every output other than ``phase_code`` drives 4 fF. The equalizer budget leaves 620 ps after uncertainty for the port buffer and the run to the tile's input registers or gate, because the equalizer abuts. The phase code budget leaves 420 ps after uncertainty for the phase register's clock-to-output and its run to the pin, which sits above the top region. The minimum of 0 ps on the equalizer bus costs about one hold buffer a bit, which is budgeted in the tile area.
+Every input is driven by a BUFx4 and every output other than ``phase_code`` drives 4 fF. The equalizer budget leaves 620 ps after uncertainty for the port buffer and the run to the tile's input registers or gate, because the equalizer abuts. The phase code budget leaves 420 ps after uncertainty for the phase register's clock-to-output and its run to the pin, which sits above the top region. The minimum of 0 ps on the equalizer bus is met by the tile's own hold buffers and the HB3 port buffer at the top, since the top's registers are clocked with the tiles' (see the clock tree).
 
 Tile
 ----

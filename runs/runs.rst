@@ -286,3 +286,73 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router); DRC passed on the drawn windows
      - 23,923 top cells, 75.8% of the top's rows
      - release-1.0.1.rst
+   * - tile-r11
+     - tr_tile
+     - release 1.0.1 built again from a clean checkout of 43661bb, as the starting point of release 1.1; the tile's log lines of release 1.0.1
+     - as tile-r10
+     - as tile-r10
+     - 1,232 + 93 hold cells (database: 1,325)
+     - 0
+     - 0
+     - 3,629 um2 of cells
+     - top-r9.rst
+   * - top-r9
+     - oncilla_tr
+     - release 1.0.1 built again on tile-r11's views, read for the cause of the top's hold cells; same tree-stage lines as top-r7
+     - as top-r7
+     - as top-r7
+     - 7,579 hold cells in the tree-stage database (resizer line 7,528): 5,265 on ``eq_data``, 2,045 on the top's scan inputs
+     - 0 (global routing)
+     - not read
+     - 23,923 top cells
+     - top-r9.rst
+   * - top-c3
+     - oncilla_tr
+     - tree stage (c3a to c3d) on top-r9's placement with the fixes one by one; c3c through global routing
+     - +4.2 (c3c, tree stage, estimated wires); +7.7 after global routing
+     - not read
+     - 637 hold cells at the tree stage (c3d), against 7,579
+     - 0 (c3c)
+     - not routed
+     - not read
+     - top-c3.rst
+   * - tile-r12
+     - tr_tile
+     - whole release target from a clean checkout of 004c42f: tile-r10's sign-off figures to the last digit, SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,325 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells
+     - top-r10.rst
+   * - top-r10
+     - oncilla_tr
+     - whole release target on tile-r12's views with the rebalanced tree: SIGNOFF FAIL (``electrical``: a far load at 339.2 ps of slew against 320 ps; ``record``: area and wire moved); flat hold -1.9 ps at the fast corner
+     - +24.7 (sign-off); flat +3.2
+     - 0.0
+     - +4.9 func and shift (sign-off, FF); flat -1.9 (fast); 1,962 hold cells
+     - 0 (global routing)
+     - 0 (router)
+     - 18,523 top cells, 2,743.5 um2
+     - top-r10.rst
+   * - tile-r13
+     - tr_tile
+     - ``make signoff RELEASE=1`` from a clean checkout of 4d6da66: release 1.0.1's database (same checksum), SIGNOFF PASS; views for the flow without input driving cells
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,325 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells
+     - top-r11.rst
+   * - top-r11
+     - oncilla_tr
+     - GDS on tile-r13's views, stopped before the top's own sign-off; judged by sign-off's placement, routing, power, parasitics, electrical and slack groups (``electrical`` fails: one net over the slew limit) and by flat timing (hold -1.3 ps at the fast corner on three scan inputs)
+     - +18.4 (sign-off, slack group)
+     - 0.0
+     - +7.4 func and shift (sign-off, FF); flat -1.3 (fast); 633 hold cells
+     - 0 (global routing)
+     - 0 (router, pass 5); DRC not run
+     - 17,200 top cells, 2,669.7 um2
+     - top-r11.rst

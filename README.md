@@ -1,12 +1,14 @@
 # oncilla-tr
 
-oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 24,000 cells), which holds the loop, the configuration link, the lock monitor and the trace.
+oncilla-tr is the timing-recovery error detector and loop filter of an 800G coherent receiver, built in ASAP7 for a 1.0 GHz compute clock. It takes the adaptive equalizer's output, 128 symbols of each polarization every cycle, forms a timing error from the gradient of the radius-directed error with respect to sampling delay, and filters it in a proportional-integral loop into the 10-bit phase code of the ADC sampling-clock phase interpolator. Sixteen hardened tiles (`tr_tile`, about 29,000 cells each) stand in a row under the top (`oncilla_tr`, about 24,000 cells in release 1.0.1), which holds the loop, the configuration link, the lock monitor and the trace.
 
 ![The routed top with its sixteen tiles, release 1.0 (run top-r6)](runs/oncilla_tr-r6-eco.png)
 
-**Release 1.0 is signed off.** `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
+**Release 1.1 is in progress and not signed off.** It takes back the hold cells that release 1.0's top put on the equalizer bus and on its own scan paths, at their cause (design review DR-19, records `runs/top-r9.rst`, `runs/top-c3.rst`, `runs/top-r10.rst` and `runs/top-r11.rst`). The top's registers are now clocked with the tiles' registers: the seventeenth leaf of the clock tree has a tile's full path from the root, its local trees are SLVT like the tiles', and balancing pads them to the tiles' mean arrival. The top's scan chains keep each clock gate's flops together, each equalizer bit's port buffer is an HB3 delay cell, and the tile's timing view for the flow no longer counts its inputs' driving cell into its arcs. In top-r11 the top holds 633 hold cells against 7,539 in release 1.0, and the block 21,833 against 28,739; the top has 17,200 cells against release 1.0's 23,923 and the estimate of about 15,000. Two faults stand between top-r11 and a release: one net (88 loads) over the slew limit at the top by up to 23.7 ps, and flat hold at the fast corner short by up to 1.3 ps on three top scan inputs into tiles 10 and 11. Both are listed in `signoff/pending`. Release 1.0.1 below is the signed-off design, and the targets table gives its figures.
 
-**Release 1.0.1 reissues the hand-off views** of the same design (record `runs/release-1.0.1.rst`), commit `28e45a6`, tagged `release-1.0.1`. Nothing of the RTL, the layout flow, the sign-off constraints or the sign-off configuration changed. The build was remade for it from a clean checkout of that commit with `make signoff RELEASE=1`: SIGNOFF PASS at both levels again, with final databases byte for byte those of release 1.0 (tile-r9 and top-r7). The same three commands, repeated on a new machine from a clean checkout of 85a60e7, gave the same sign-off figures and timing-model tables (tile-r10 and top-r8). The timing models are now one pair of libraries (late and early arcs, with the block's OCV) for each mode and corner, and the abstract covers the outline on every layer the block uses. Three view checks pass on the views and fail on damaged copies: the views agree on their ports, the models agree with the netlist timed with sign-off's parasitics to 1.4 ps against a 5 ps tolerance, and the abstract covers the outline with every pin reachable.
+**Release 1.0** was signed off. `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
+
+**Release 1.0.1 reissues the hand-off views** of the same design (record `runs/release-1.0.1.rst`), commit `28e45a6`. Nothing of the RTL, the layout flow, the sign-off constraints or the sign-off configuration changed. The build was remade for it from a clean checkout of that commit with `make signoff RELEASE=1`: SIGNOFF PASS at both levels again, with final databases byte for byte those of release 1.0 (tile-r9 and top-r7). The same three commands, repeated on a new machine from a clean checkout of 85a60e7, gave the same sign-off figures and timing-model tables (tile-r10 and top-r8). The timing models are now one pair of libraries (late and early arcs, with the block's OCV) for each mode and corner, and the abstract covers the outline on every layer the block uses. Three view checks pass on the views and fail on damaged copies: the views agree on their ports, the models agree with the netlist timed with sign-off's parasitics to 1.4 ps against a 5 ps tolerance, and the abstract covers the outline with every pin reachable.
 
 ## Targets and results
 
