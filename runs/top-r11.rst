@@ -3,7 +3,7 @@ top-r11: the top clocked with the tiles, taken to GDS
 
 top-r11 (on tile-r13) is ``make signoff RELEASE=1`` started from a clean checkout of 4d6da66 with an empty build folder. It holds every fix of top-c3d: the full seventeenth leaf, SLVT local trees, balancing to the tiles' mean arrival, scan chains by clock gate, and an HB3 delay cell as each equalizer bit's port buffer. It also holds a fix found at the start of this run. The tile's views for the flow had a driving cell on every data input, and ``write_timing_model`` counts that cell's delay into each arc, so each bus bit's hold requirement read smaller than it is. The views now take each input's slew from the driver, measured in a session of its own, without its delay. At the fast corner ``eq_data[27]``'s hold requirement moved from 19.0 to 20.5 ps (rise) and from 27.3 to 28.7 ps (fall).
 
-The tile's final database has the same checksum as release 1.0.1's (tile-r11), and its sign-off gave SIGNOFF PASS (27 passed). The build was made on a machine that was slower than the earlier runs' machine, and the top's detailed routing took about three hours. To leave time for the records, the make was stopped once the top's layout was finished, before the top's own sign-off. The top was then judged by ``signoff run --only placement,routing,power,parasitics,electrical,slack --record``, whose figures are now in ``runs/signoff.csv``, and by the project's flat timing and idle-power checks on that run's netlist and parasitics. The top's DRC, IR drop, bench, equivalence and other checks were not run on this layout.
+The tile's ECO database has the same checksum as release 1.0.1's, built again from 43661bb beside this run, and its sign-off gave SIGNOFF PASS (27 passed). The top's layout took about four hours, against about 70 minutes in release 1.0, and its detailed routing alone about three; for the first two hours the release 1.0.1 build ran beside it at low priority. That build, which was to give the power breakdown before the change, was then stopped in its top routing to give this run the machine. To leave time for the records, this run's make was stopped once the top's layout was finished, before the top's own sign-off. The top was then judged by ``signoff run --only placement,routing,power,parasitics,electrical,slack --record``, whose figures are now in ``runs/signoff.csv``, and by the project's flat timing and idle-power checks on that run's netlist and parasitics. The top's DRC, IR drop, bench, equivalence and other checks were not run on this layout.
 
 ::
 
@@ -72,6 +72,17 @@ fast      325.1 ps        40.4 ps         +292.2 ps       -1.3 ps
 ========  ==============  ==============  ==============  ==============
 
 Release 1.0 had 461.1 ps and 78.4 ps at the slow corner and 313.6 ps and 60.4 ps at the fast one, with flat hold +3.8 ps. At the slow corner the top's 2,820 compute registers now arrive at 427.9 to 480.7 ps and the tiles' at 419.7 to 453.0 ps, so the top's latest register sets the insertion, 19.6 ps more than in release 1.0, while skew fell by 17.1 ps. Every clock-gating check of the input-stage and root gates in tiles 0, 7, 8 and 15 passes, the closest at +112.5 ps at the slow corner (tile 15's input-stage gate). Flat hold into every equalizer bit passes.
+
+The mean arrivals on the same flat timing, each register taken midway between its early and late arrival, show where the balance ended after routing:
+
+=======  ==============  ==============  ==============
+Corner   Top registers   Tile registers  Tree stage gave
+=======  ==============  ==============  ==============
+slow     427.1 ps        407.2 ps        top +4.3 ps
+fast     290.2 ps        276.9 ps        not measured
+=======  ==============  ==============  ==============
+
+As in top-r10, the tree stage estimates every clock wire at M5's resistance, and the trunk and the drops to the tile pins, routed on M6 and M7, come out faster. The top's registers therefore end 13 to 20 ps after the tiles'. The top's own sign-off, whose reference is a top register, then reads every input's hold with margin to spare. Flat timing launches every port at the register nearest the block's mean, in tile 1 (257.5 ps early at the fast corner), where the late capture registers of the eastern tiles leave the three scan inputs above short. The HB3 port buffers keep every equalizer bit met there. The next step is to estimate the trunk with the resistance of the layers that it is routed on.
 
 Not run
 -------
