@@ -3,7 +3,7 @@ top-r11: the top clocked with the tiles, taken to GDS
 
 top-r11 (on tile-r13) is ``make signoff RELEASE=1`` started from a clean checkout of 4d6da66 with an empty build folder. It holds every fix of top-c3d: the full seventeenth leaf, SLVT local trees, balancing to the tiles' mean arrival, scan chains by clock gate, and an HB3 delay cell as each equalizer bit's port buffer. It also holds a fix found at the start of this run. The tile's views for the flow had a driving cell on every data input, and ``write_timing_model`` counts that cell's delay into each arc, so each bus bit's hold requirement read smaller than it is. The views now take each input's slew from the driver, measured in a session of its own, without its delay. At the fast corner ``eq_data[27]``'s hold requirement moved from 19.0 to 20.5 ps (rise) and from 27.3 to 28.7 ps (fall).
 
-The tile's ECO database has the same checksum as release 1.0.1's, built again from 43661bb beside this run, and its sign-off gave SIGNOFF PASS (27 passed). The top's layout took about four hours, against about 70 minutes in release 1.0, and its detailed routing alone about three; for the first two hours the release 1.0.1 build ran beside it at low priority. That build, which was to give the power breakdown before the change, was then stopped in its top routing to give this run the machine. To leave time for the records, this run's make was stopped once the top's layout was finished, before the top's own sign-off. The top was then judged by ``signoff run --only placement,routing,power,parasitics,electrical,slack --record``, whose figures are now in ``runs/signoff.csv``, and by the project's flat timing and idle-power checks on that run's netlist and parasitics. The top's DRC, IR drop, bench, equivalence and other checks were not run on this layout.
+The tile's ECO database has the same checksum as release 1.0.1's, built again from 43661bb beside this run, and its sign-off gave SIGNOFF PASS (27 passed). The top's layout took about four hours, against about 70 minutes in release 1.0, and its detailed routing alone about three; for the first two hours the release 1.0.1 build ran beside it at low priority. That build, which was to give the power breakdown before the change, was then stopped in its top routing to give this run the machine. To leave time for the records, this run's make was stopped once the top's layout was finished, before the top's own sign-off. The top was then judged by ``signoff run --only placement,routing,power,parasitics,electrical,slack --record``, whose figures are now in ``runs/signoff.csv``, and by the project's flat timing and idle-power checks on that run's netlist and parasitics, run by hand with ``SIGNOFF_ROOT`` pointing at it and at tile-r13's sign-off. The top's DRC, IR drop, bench, equivalence and other checks were not run on this layout.
 
 ::
 
@@ -83,6 +83,34 @@ fast     290.2 ps        276.9 ps        not measured
 =======  ==============  ==============  ==============
 
 As in top-r10, the tree stage estimates every clock wire at M5's resistance, and the trunk and the drops to the tile pins, routed on M6 and M7, come out faster. The top's registers therefore end 13 to 20 ps after the tiles'. The top's own sign-off, whose reference is a top register, then reads every input's hold with margin to spare. Flat timing launches every port at the register nearest the block's mean, in tile 1 (257.5 ps early at the fast corner), where the late capture registers of the eastern tiles leave the three scan inputs above short. The HB3 port buffers keep every equalizer bit met there. The next step is to estimate the trunk with the resistance of the layers that it is routed on.
+
+Power
+-----
+
+``checks/idle_power.sh`` on the final netlists of both levels with their typical parasitics (the tile's from tile-r13's sign-off, the top's from the run above), over the testbench's workload windows:
+
+=======================  ==============  ==============
+Window, TT               release 1.0     top-r11
+=======================  ==============  ==============
+full load                256.1 mW        255.044 mW
+idle                     5.357 mW        5.739 mW
+idle against full load   2.1%            2.3%
+=======================  ==============  ==============
+
+The breakdown by level, class and Vt (``checks/power_breakdown.tcl``, run by the same check) adds up to the design's totals within 0.02 mW. Clock network counts every cell that drives a clock, gates included; hold cells are the ``hold*`` cells and every HB delay cell, the bus's HB3 port buffers among them. Figures in mW, the tiles as the sum of all sixteen:
+
+======================  ==========  ==========  ==========  ==========
+Class                   load, top   load, tiles idle, top   idle, tiles
+======================  ==========  ==========  ==========  ==========
+clock network           3.881       20.743      2.686       0.690
+registers               2.169       38.921      0.431       0.161
+hold and delay cells    1.694       7.165       0.010       0.000
+logic                   1.687       177.714     0.010       0.000
+leakage, LVT            0.021       0.441       0.025       0.718
+leakage, SLVT           0.036       0.585       0.040       0.972
+======================  ==========  ==========  ==========  ==========
+
+At full load the tiles' logic is 70% of the block's power and their hold cells 2.8%. At idle the top's clock network is nearly half of the 5.739 mW: the top's trees keep running while the tiles' root gates are closed. Leakage depends on the cells' states and so differs between the windows. The breakdown before the change was not measured, since the release 1.0.1 build that was to give it was stopped (see above).
 
 Not run
 -------
