@@ -86,7 +86,7 @@ Before design work the plan was read against the statement of work, using only t
    * - DR-15
      - Where the latest top register sits behind a gate on the net being delayed, each buffer delays it too, so the gap never closes and each round adds about 20 ps of insertion.
      - moderate
-     - The step stops the stage with an error if nets are still early after four rounds. Its last round delayed no net in top-c2 and top-r1.
+     - The step stops the stage with an error if nets are still early after six rounds. Its last round delayed no net in top-c2 and top-r1.
      - The step's own log lines (FLW-0135) in every top run. In top-r6 the fourth round delayed no net, with the latest top register at 439.7 ps, as in top-r5.
    * - DR-16
      - With stage 7 beside each tile, the 413 um run from tile 0 to the top region lies inside stages 7 to 9, each with an adder. At 0.9 ps/um the run from a group's stage-8 registers to stage 9 is about 230 ps on top of a 4-to-1 add and the gain shifts.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``oncilla_tr`` is the timing-recovery block of the receiver, a hard macro in ASAP7 for a 1.0 GHz compute clock. The adaptive equalizer abuts its south edge and drives 128 symbols of each polarization into it every cycle. The clocking macro by the ADCs takes the 10-bit ``phase_code`` from the middle of its north edge. Inside, sixteen copies of the hardened tile ``tr_tile`` stand in one row with the top's logic between tiles 7 and 8, and software reaches the registers over a 32-bit link on the fabric clock (see the oncilla-tr interface).
+``oncilla_tr`` is the timing-recovery block of the receiver, a hard macro in ASAP7 for a 1.0 GHz compute clock. The adaptive equalizer abuts its south edge and drives 128 symbols of each polarization into it every cycle. The clocking macro by the ADCs takes the 10-bit ``phase_code`` from the middle of its north edge, and the direction in which it must move the sampling instant as the code rises is given in the interface specification, section Phase code. Inside, sixteen copies of the hardened tile ``tr_tile`` stand in one row with the top's logic between tiles 7 and 8, and software reaches the registers over a 32-bit link on the fabric clock (see the oncilla-tr interface).
 
 The figures below come from the signed-off runs and name them. Release 1.0 was built and signed off from a clean checkout as tile-r8 and top-r6 (record ``runs/release-1.0.rst``). For release 1.0.1 the build was made again from a clean checkout (tile-r9 and top-r7), and both final databases came out byte for byte those of tile-r8 and top-r6, so the figures hold for both releases (record ``runs/release-1.0.1.rst``). tile-r8's database is byte for byte that of tile-r7, and top-r6 differs from top-r5 only in some detailed routes, because the grid stage now draws the strap ends that top-r5's ECO stage made. Figures read only from the earlier pair name tile-r7 or top-r5. Flat timing and idle power read both levels' final netlists together and are marked "top-r6 on tile-r8".
 

@@ -125,7 +125,7 @@ Equalizer bus
 Phase code
 ----------
 
-``phase_code`` changes only after ``clk`` edges, and its latency from the equalizer bus is given in the specification, section Pipeline and latency. ``phase_code`` is 0 inside the compute reset window and after it until the loop moves again.
+``phase_code`` changes only after ``clk`` edges, and its latency from the equalizer bus is given in the specification, section Pipeline and latency. ``phase_code`` is 0 inside the compute reset window and after it until the loop moves again. With the reset coefficients, ``err`` is positive when the samples are late, so the clocking macro must move the sampling instant earlier as ``phase_code`` rises.
 
 
 Ports of tr_tile
@@ -192,7 +192,7 @@ Ports of tr_tile
 
 The configuration inputs are registered at the tile's north edge before use. A block registered at tile edge b has ``result_valid`` high with its ``result`` after edge b+5.
 
-When the configuration inputs take a new value, the first block computed with it is the block registered at the first edge that samples the new value, and every block registered before that edge is computed with the old value. This holds outside the tile's reset window for a value that the inputs hold for at least three edges. A value held for one or two edges may be skipped, or used for its first block only. While the tile is in reset, its configuration registers load the inputs at every edge that clears the tile, so a block registered at edge b is computed with the value sampled at edge b+1 when b+1 is such an edge.
+When the configuration inputs take a new value, the first block computed with it is the block registered at the first edge that samples the new value, and every block registered before that edge is computed with the old value. This holds outside the tile's reset window when the old and the new value are each held for at least three edges. A value held for one or two edges between two such values may be skipped, or used for its first block only. In every case, a block registered at edge b is computed with the value sampled at edge b or at edge b+1. While the tile is in reset, its configuration registers load the inputs at every edge that clears the tile, so a block registered at edge b is computed with the value sampled at edge b+1 when b+1 is such an edge.
 
 
 Configuration link
@@ -400,7 +400,7 @@ Lock monitor
 
 The lock monitor counts valid cycles, the cycles in which ``valid9`` is 1, and skips every other cycle. A window is LOCK_WINDOW[15:0] + 1 valid cycles long (1 to 65,536). Each valid cycle adds ``err`` to a running sum and the magnitude of ``err`` to a running magnitude sum, each saturating like ``sat32`` at -2**31 and 2**31-1. When the last valid cycle of a window has been added, LOCK_ERROR_SUM and LOCK_ABS_SUM take the running sums including it, LOCK_WINDOWS adds 1 at the same edge, and the running sums and the count start again from 0.
 
-A write of LOCK_WINDOW restarts the window. The running sums and the count are cleared, the one valid cycle at the write is dropped, and the new window counts the valid cycles after it. A window that would have ended at the write does not end. LOCK_ERROR_SUM, LOCK_ABS_SUM and LOCK_WINDOWS keep their values.
+A write of LOCK_WINDOW restarts the window. The running sums and the count are cleared, the valid cycle that ends at E is dropped, and the new window counts the valid cycles that end at E+1 and later. A window that would have ended at the write does not end. LOCK_ERROR_SUM, LOCK_ABS_SUM and LOCK_WINDOWS keep their values.
 
 Trace
 -----
@@ -409,7 +409,7 @@ A write of TRACE_CONTROL with bit 0 set arms the trace at E. TRACE_STATUS then s
 
 An entry holds the cycle that ends at its edge. Its error field is ``err`` clamped to the 14-bit signed range (-8,192 to 8,191) if ``valid9`` is 1 in that cycle, and 0 otherwise. Its ``phase_code`` field is ``phase_code`` as it stands in that cycle.
 
-A write with bit 0 clear disarms at E. Armed and capturing clear, while the count, done and the entries already written stay. A write with bit 0 set re-arms from any state. TRACE_CONTROL reads back as last written. An entry at or above the count has no defined value.
+A write with bit 0 clear disarms at E. The entry due at E is not written. Armed and capturing clear, while the count, done and the entries already written stay. A write with bit 0 set re-arms from any state. TRACE_CONTROL reads back as last written. An entry at or above the count has no defined value.
 
 
 Access timing
@@ -417,7 +417,9 @@ Access timing
 
 Every data word of a packet is one access to one register, and a read packet makes one access per address. The fabric side raises its request with the address, write data and write flag held. The compute side sees the request through a two-flop synchronizer, performs the access at one edge E and raises its acknowledge. The fabric side sees the acknowledge through a two-flop synchronizer, takes the read data, lowers its request and waits to see the acknowledge low before it starts the next access. Only one access is open at a time, and accesses are performed in packet order and in address order within a packet.
 
-How long an access takes depends on the phase between the two clocks. The edge that performs a write follows from the transfer of its data word, as given under Configuration changes during traffic. The testbench can also rely on the following.
+How long an access takes depends on the phase between the two clocks. Outside the reset windows, at the rated clocks and with ``cfg_rsp_ready`` held high, one access takes at most 11 ``cfg_clk`` cycles from the edge that starts it to the edge at which the next access can start, because it makes two round trips through the crossing (request and acknowledge raised, then both lowered) and each of its four synchronizer passes may take one cycle more than usual.
+
+The edge that performs a write follows from the transfer of its data word, as given under Configuration changes during traffic. A read's access starts no earlier than the second ``cfg_clk`` edge after its header transfers, and each later access of the packet no earlier than the edge after the one that offers the previous data word. E then follows from the edge that starts the access as for a write. The testbench can also rely on the following.
 
 * A write has taken effect before the next access of any packet is performed.
 * The status word of a write is offered only after every write of the packet has been performed, so once the status has arrived the writes are in effect.
@@ -469,7 +471,7 @@ Compute reset
 
 The request link is not ready while the compute reset is seen on the fabric side, and the compute registers return to their reset values. The response link keeps working, so responses already due go out during the window.
 
-A packet is caught when its header has been accepted and its status word has not yet been offered on the response link at the edge where ``compute_reset_seen`` rises. The decoder keeps the framing of a caught packet.
+A packet is caught when its header has been accepted and its status word has not yet been offered on the response link at the edge where ``compute_reset_seen`` rises. A header accepted at that edge belongs to a caught packet, and a status word offered at that edge is not caught. The decoder keeps the framing of a caught packet.
 
 * A caught write takes the rest of its N data words after the window and discards them. Then exactly one status word with code 3 follows.
 * A caught read sends no data word beyond those already offered, then exactly one status word with code 3, which may come inside the window.

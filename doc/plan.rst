@@ -290,7 +290,7 @@ The first estimate of 28,000 cells a tile is about 3,200 um2 of cells, at the 0.
 
 The first layout of the 432-row tile (runs tile-r1 to tile-r3) placed it at 62.6% of its core and routed it at 65.6%, because timing repair, the clock tree and hold buffers add 7 to 9 points to the synthesized and scan-swapped cells. We therefore keep the width, which fixes the top's grid and channels, and grow the tile to 490 rows (132.3 um), so that the routed tile with every repair and tree buffer sits at 58% (run tile-r4).
 
-The top's 15,000 cells are about 1,710 um2. At 58% over the tile's height that is 25.3 um, rounded up to 70 grid steps (30.24 um). The 92 signal pins at the middle of the north edge take 17.7 um at one pin every fourth M5 track, which fits that width.
+The top's 15,000 cells are about 1,710 um2. At 58% over the tile's height that is 25.3 um, rounded up to 70 grid steps (30.24 um). The 92 signal pins at the middle of the north edge sit on every third M5 track (0.144 um) and span about 13.2 um, which fits that width.
 
 The north spine carries the top's horizontal runs on M4 and M6, with repeaters in its rows. The worst cut is beside the top region, where 8 tiles' results (160 nets), the configuration broadcast and the reset (97 nets), ``scan_en`` and the clock trunk cross, about 260 nets. 75 rows (20.25 um) give 421 M4 and 316 M6 tracks, so the runs use about 35% of them and leave room for power and pin access.
 
@@ -498,7 +498,7 @@ Tile bench
 * In the reset window, where every stage loads at every edge, the result that the stages pass on. This includes what a gated stage kept from before the window.
 * Around each configuration change, the results of the blocks on either side, each computed with the configuration that the rule gives it.
 
-Outside reset the rule gives a block the configuration that the tile samples at the edge that registers the block, provided that the inputs hold each value for at least three edges. The generator keeps every change at least 12 edges from the next and asserts this for every block outside reset. Note that the rule applies to all seven inputs together: a change of ``coef2`` one or two edges after a change of ``coef1`` already reaches the block registered before the edge that first samples it. In the reset window the configuration registers load at every edge, so the block on the bus one edge before a change already uses the new value.
+Outside reset the rule gives a block the configuration that the tile samples at the edge that registers the block, provided that the old and the new value are each held for at least three edges. The generator keeps every change at least 12 edges from the next and asserts this for every block outside reset. Note that the rule applies to all seven inputs together, so a change of ``coef2`` one or two edges after a change of ``coef1`` leaves a value held for only one or two edges between two longer ones. That value may be skipped, or used for its first block only, and every block is still computed with the value sampled at the edge that registers it or at the edge after. In the reset window the configuration registers load at every edge, so the block on the bus one edge before a change already uses the new value.
 
 The runs are these.
 
