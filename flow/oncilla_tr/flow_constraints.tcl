@@ -7,3 +7,23 @@ foreach {port clock} {rst_n clk cfg_rst_n cfg_clk} {
   unset_input_delay -min -clock $clock [get_ports $port]
   set_input_delay -min 0 -add_delay {*}[at_mean_arrival $clock] [get_ports $port]
 }
+
+# TILE SCAN INPUTS
+# The top's registers end 13 to 20 ps after the tiles' once the trunk is routed, so
+# the top's own reference reads hold into a tile's scan pins better than flat timing
+# does (top-r11: -1.3 ps flat at the fast corner from scan_in[42] into tile 10, met at
+# the top). Hold repair takes these ports 15 ps before the reference.
+set tile_scan_in {}
+for {set chain 0} {$chain < 64} {incr chain} {
+  lappend tile_scan_in "scan_in\[$chain\]"
+}
+unset_input_delay -min -clock clk [get_ports $tile_scan_in]
+set_input_delay -min -15 -add_delay {*}[at_mean_arrival clk] [get_ports $tile_scan_in]
+
+# FANOUT
+# Placement repair left one buffer of the trace read multiplexer's first address bit
+# driving 88 loads in a 26 x 14 um cluster, at 105.5 ps of slew on placement wires at
+# the slow corner. Routed, the net came out at 322.8 ps at SS and 343.7 ps at FF
+# against the 320 ps limit (top-r11), beyond what a slew margin covers. Repair splits
+# every net of more than 40 loads.
+set_max_fanout 40 [current_design]
