@@ -17,8 +17,7 @@ set tile_scan_in {}
 for {set chain 0} {$chain < 64} {incr chain} {
   lappend tile_scan_in "scan_in\[$chain\]"
 }
-unset_input_delay -min -clock clk [get_ports $tile_scan_in]
-set_input_delay -min -15 -add_delay {*}[at_mean_arrival clk] [get_ports $tile_scan_in]
+set_input_delay -min -15 {*}[at_mean_arrival clk] [get_ports $tile_scan_in]
 
 # FANOUT
 # Placement repair left one buffer of the trace read multiplexer's first address bit
