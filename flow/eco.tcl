@@ -27,14 +27,9 @@ proc data_path_cells {path_end} {
   return [lsort -unique $cells]
 }
 
-set lvt_tag _[dict get $vt_tags LVT]
-set slvt_tag _[dict get $vt_tags SLVT]
-set setup_margin 5                     ;# ps, for the gap between the flow's timing and sign-off's
-set swapped 0
-for {set round 1} {$round <= 20} {incr round} {
-  set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
-  if {[llength $path_ends] == 0} break
-  set round_swaps 0
+proc swap_to_slvt {path_ends} {
+  global lvt_tag slvt_tag
+  set swaps 0
   foreach path_end $path_ends {
     foreach cell [data_path_cells $path_end] {
       set master [get_property $cell ref_name]
@@ -42,14 +37,54 @@ for {set round 1} {$round <= 20} {incr round} {
       set faster [get_lib_cells -quiet */[regsub "$lvt_tag\$" $master $slvt_tag]]
       if {[llength $faster] == 0} continue
       replace_cell $cell [lindex $faster 0]
-      incr round_swaps
+      incr swaps
     }
   }
+  return $swaps
+}
+
+set lvt_tag _[dict get $vt_tags LVT]
+set slvt_tag _[dict get $vt_tags SLVT]
+set setup_margin 5                     ;# ps, for the gap between the flow's timing and sign-off's
+set swapped 0
+for {set round 1} {$round <= 20} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $path_ends] == 0} break
+  set round_swaps [swap_to_slvt $path_ends]
   utl::info FLW 141 "ECO round $round: [llength $path_ends] failing endpoints, $round_swaps cells to SLVT"
   incr swapped $round_swaps
   if {$round_swaps == 0} break
 }
 utl::info FLW 142 "ECO: $swapped cells moved to SLVT"
+
+# SETUP INTO HARDENED BLOCKS
+# A block's timing model takes each input at the slew that its own sign-off driving
+# cell gives, but a broadcast pin driven across the spine arrives much slower, and
+# the block's first cells slow with it. Flat timing found such paths up to 36 ps worse
+# than the top did (top-r12: -29.9 ps at the slow corner into tile 0's
+# config_change_reg, +5.8 ps at the top), so paths into a block's inputs keep a wider
+# margin.
+set block_cells {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { [$inst getMaster] getName } else continue
+}]] {
+  lappend block_cells {*}[get_cells -filter "ref_name == $master"]
+}
+if {[llength $block_cells] > 0} {
+  set block_inputs [get_pins -of_objects $block_cells -filter "direction == input"]
+  set block_margin 45                  ;# ps
+  set block_swaps 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -to $block_inputs -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $block_margin]
+    if {[llength $path_ends] == 0} break
+    set round_swaps [swap_to_slvt $path_ends]
+    utl::info FLW 146 "ECO block input round $round: [llength $path_ends] endpoints under $block_margin ps, $round_swaps cells to SLVT"
+    incr block_swaps $round_swaps
+    if {$round_swaps == 0} break
+  }
+  utl::info FLW 147 "ECO: $block_swaps cells on paths into hardened blocks moved to SLVT"
+}
 
 # HOLD BY VT SWAP
 # A cell on a failing hold path moves from SLVT to LVT, and back again if a setup
