@@ -2,6 +2,10 @@
 # In shift mode the reset pins bypass their synchronizers and sign-off checks their
 # hold as synchronous inputs, 0 ps after the mean clock arrival, which func leaves
 # out. Their hold is timed here as in shift, so that hold repair covers it.
+# Only test_mode opens the bypass from each reset pin to its reset register, so the
+# flow leaves it free as it does scan_en (top-r12: -0.2 ps at FF in shift from rst_n
+# to reset_reg, a path that the flow never timed).
+unset_case_analysis [get_ports test_mode]
 foreach {port clock} {rst_n clk cfg_rst_n cfg_clk} {
   unset_path_exceptions -hold -from [get_ports $port]
   unset_input_delay -min -clock $clock [get_ports $port]
