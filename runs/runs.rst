@@ -356,3 +356,33 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router, pass 5); DRC not run
      - 17,200 top cells, 2,669.7 um2
      - top-r11.rst
+   * - tile-r14
+     - tr_tile
+     - ``make signoff RELEASE=1`` from a clean checkout of 331a647 on a new machine, ECO stage rerun at bac7ac7 (same result): SIGNOFF PASS, every recorded figure as before
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,325 hold cells
+     - 0
+     - 0
+     - 3,629 um2 of cells
+     - top-r12.rst
+   * - top-r12
+     - oncilla_tr
+     - GDS and sign-off on tile-r14's views with fanout split at 40 and the tiles' scan inputs held 15 ps: SIGNOFF FAIL (``slack``: hold -0.2 ps in shift at FF, ``rst_n`` to ``reset_reg``; ``electrical`` passes every limit, and fails only on the pending row it made obsolete); flat setup -29.9 ps at the slow corner, flat hold +3.8 ps at the fast one
+     - +5.8 (sign-off); flat -29.9
+     - 0.0 (sign-off); flat -85.3
+     - +6.9 func, -0.2 shift (sign-off, FF); flat +3.8 (fast); 661 hold cells
+     - 0 (global routing)
+     - 0 (router, pass 6); DRC passed on 282 windows
+     - 17,232 top cells, 2,636.6 um2
+     - top-r12.rst
+   * - top-r13
+     - oncilla_tr
+     - top-r12's routed database through the ECO stage of bac7ac7 (23 cells on paths into the tiles to SLVT) and sign-off: SIGNOFF FAIL (the same shift hold miss and pending row), flat setup +4.6 ps at the slow corner
+     - +26.0 (sign-off); flat +4.6
+     - 0.0
+     - +5.6 func, -0.2 shift (sign-off, FF); flat +17.3 (slow), +3.8 (fast); 661 hold cells
+     - 0 (global routing)
+     - 0 (router); DRC passed on 282 windows
+     - 17,232 top cells, 2,636.6 um2
+     - top-r12.rst

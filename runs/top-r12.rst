@@ -54,3 +54,22 @@ top-r13: the ECO stage on top-r12's routed database
 ---------------------------------------------------
 
 For the first miss the ECO stage now keeps a margin of 45 ps on every path into a hardened block's inputs and moves the LVT cells on those paths to SLVT (bac7ac7). On top-r12's routed database it swapped 23 cells on 6 paths, and flat timing at the slow corner on the resulting netlist with top-r12's parasitics gave +4.6 ps setup and +17.3 ps hold (run by hand before the commit). top-r13 is ``make signoff RELEASE=1`` in the same checkout brought to bac7ac7, which reran the ECO stage of both levels and everything after it. The tile's ECO stage has no hardened block and did the same as before.
+
+::
+
+    [INFO FLW-0146] ECO block input round 1: 6 endpoints under 45 ps, 23 cells to SLVT
+    [INFO FLW-0147] ECO: 23 cells on paths into hardened blocks moved to SLVT
+
+==================================  ==============  ==============
+Figure                              top-r12         top-r13
+==================================  ==============  ==============
+top setup, SS                       +5.8 ps         +26.0 ps
+top hold, func, FF                  +6.9 ps         +5.6 ps
+top hold, shift, FF                 -0.2 ps         -0.2 ps
+flat setup, slow                    -29.9 ps        +4.6 ps
+flat hold, slow / fast              +25.2 / +3.8    +17.3 / +3.8 ps
+==================================  ==============  ==============
+
+The top's sign-off gave SIGNOFF FAIL again, on the shift hold miss and the obsolete pending row alone, and the project's flat timing passed at both corners. The worst setup path at the top is now a spine run, from ``u_adder_tree.gen_partial[1].sum_q[17]_reg`` to ``int_in[11]_reg``. Functional hold at FF fell to +5.6 ps, 2.5 ps under release 1.0's, from ``tile_radius1[1]_reg`` to ``tile_coef2[1]_reg``'s scan input. The ECO moved ``tile_radius1[1]_reg``, which launches a broadcast into the tiles, to SLVT, and its faster clock-to-output shortens its scan path too. The ECO's hold swap acts only below 2 ps, so it left the register SLVT.
+
+Not run on top-r13: the hand-off views and their checks. The shift hold miss was not fixed on this database, since no cell on its path can be slowed by a Vt swap to LVT. The fix is in the flow (see top-r14).
