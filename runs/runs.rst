@@ -386,3 +386,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router); DRC passed on 282 windows
      - 17,232 top cells, 2,636.6 um2
      - top-r12.rst
+   * - top-r14
+     - oncilla_tr
+     - from a clean checkout of 3d772e6 with the tile and top synthesis copied from top-r12's build: routed clean, then stopped in the ECO stage (97 setup endpoints under 5 ps from ``test_mode``, which no sign-off mode times, then a segmentation fault in the hold round)
+     - -867.5 (flow, global routing, from ``test_mode``)
+     - not read
+     - not read
+     - 0 (global routing)
+     - 0 (router, pass 4)
+     - not read
+     - top-r12.rst

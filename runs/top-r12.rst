@@ -73,3 +73,10 @@ flat hold, slow / fast              +25.2 / +3.8    +17.3 / +3.8 ps
 The top's sign-off gave SIGNOFF FAIL again, on the shift hold miss and the obsolete pending row alone, and the project's flat timing passed at both corners. The worst setup path at the top is now a spine run, from ``u_adder_tree.gen_partial[1].sum_q[17]_reg`` to ``int_in[11]_reg``. Functional hold at FF fell to +5.6 ps, 2.5 ps under release 1.0's, from ``tile_radius1[1]_reg`` to ``tile_coef2[1]_reg``'s scan input. The ECO moved ``tile_radius1[1]_reg``, which launches a broadcast into the tiles, to SLVT, and its faster clock-to-output shortens its scan path too. The ECO's hold swap acts only below 2 ps, so it left the register SLVT.
 
 Not run on top-r13: the hand-off views and their checks. The shift hold miss was not fixed on this database, since no cell on its path can be slowed by a Vt swap to LVT. The fix is in the flow (see top-r14).
+
+Idle power on top-r13 is 5.622 mW against 254.941 mW at full load (2.2%).
+
+top-r14: the flow with test_mode free
+-------------------------------------
+
+top-r14 is ``make signoff RELEASE=1`` from a clean checkout of 3d772e6, which leaves ``test_mode`` free in the top's flow so that the bypass from ``rst_n`` to ``reset_reg`` gets hold repair. The tile's build and the top's synthesis were copied from top-r12's build, whose inputs were unchanged, so this was not a build from an empty folder. The top reran from its floorplan and routed clean (pass 0 at 7,417 violations, pass 4 at 0). The ECO stage then found 111 endpoints under its 5 ps setup margin and 97 left after three rounds of swaps, and OpenROAD crashed with a segmentation fault in its hold round (``sta::Path::vertex``). The failing paths start at ``test_mode``, run through the synchronizer bypass and end at the link's outputs and registers (-867.5 ps at global routing to ``cfg_rsp_valid``). No sign-off mode has them, since func holds ``test_mode`` at 0 and shift holds it at 1. The flow now drops setup from ``test_mode`` as it does from ``scan_en``. That change has not been run, and the shift hold miss stays open until it has.

@@ -4,7 +4,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 ![The routed top with its sixteen tiles, release 1.0 (run top-r6)](runs/oncilla_tr-r6-eco.png)
 
-**Release 1.1 is in progress and not signed off.** It takes back the hold cells that release 1.0's top put on the equalizer bus and on its own scan paths, at their cause (design review DR-19, records `runs/top-r9.rst`, `runs/top-c3.rst`, `runs/top-r10.rst` and `runs/top-r11.rst`). The top's registers are now clocked with the tiles' registers: the seventeenth leaf of the clock tree has a tile's full path from the root, its local trees are SLVT like the tiles', and balancing pads them to the tiles' mean arrival. The top's scan chains keep each clock gate's flops together, each equalizer bit's port buffer is an HB3 delay cell, and the tile's timing view for the flow no longer counts its inputs' driving cell into its arcs. In top-r12 the top holds 661 hold cells against 7,539 in release 1.0, and the block 21,861 against 28,739. The top has 17,232 cells against release 1.0's 23,923 and the estimate of about 15,000. Since top-r11, repair splits every top net of more than 40 loads, which cleared the slew fault, and hold repair keeps 15 ps on the tiles' scan inputs, which cleared the flat hold miss (record `runs/top-r12.rst`). The ECO stage keeps 45 ps of setup on paths into the tiles, since the tile's timing model does not see a slow input edge. On top-r12's routing that took flat setup at the slow corner from -29.9 ps to +4.6 ps (top-r13). One fault remains, listed in `signoff/pending`. Hold in shift at FF misses by 0.2 ps from `rst_n` to the reset register, on a path that the flow did not time until it left `test_mode` free. Release 1.0.1 below is the signed-off design, and the targets table gives its figures.
+**Release 1.1 is in progress and not signed off.** It takes back the hold cells that release 1.0's top put on the equalizer bus and on its own scan paths, at their cause (design review DR-19, records `runs/top-r9.rst`, `runs/top-c3.rst`, `runs/top-r10.rst` and `runs/top-r11.rst`). The top's registers are now clocked with the tiles' registers: the seventeenth leaf of the clock tree has a tile's full path from the root, its local trees are SLVT like the tiles', and balancing pads them to the tiles' mean arrival. The top's scan chains keep each clock gate's flops together, each equalizer bit's port buffer is an HB3 delay cell, and the tile's timing view for the flow no longer counts its inputs' driving cell into its arcs. In top-r12 the top holds 661 hold cells against 7,539 in release 1.0, and the block 21,861 against 28,739. The top has 17,232 cells against release 1.0's 23,923 and the estimate of about 15,000. Since top-r11, repair splits every top net of more than 40 loads, which cleared the slew fault, and hold repair keeps 15 ps on the tiles' scan inputs, which cleared the flat hold miss (record `runs/top-r12.rst`). The ECO stage keeps 45 ps of setup on paths into the tiles, since the tile's timing model does not see a slow input edge. On top-r12's routing that took flat setup at the slow corner from -29.9 ps to +4.6 ps (top-r13). One fault remains, listed in `signoff/pending`. Hold in shift at FF misses by 0.2 ps from `rst_n` to the reset register, on a path that the flow did not time. The flow now leaves `test_mode` free with setup from it dropped, and that flow has not yet been run to the end (top-r14, with setup from `test_mode` still timed, stopped in the ECO stage). Release 1.0.1 below is the signed-off design, and the targets table gives its figures.
 
 **Release 1.0** was signed off. `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
 
