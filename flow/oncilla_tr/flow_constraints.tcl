@@ -10,6 +10,16 @@
 # could not mend).
 unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports test_mode]
+
+# With the bypass open, the fabric reset pin reaches the link's ready and valid
+# outputs within the cycle, against a 1 ns maximum delay that leaves nothing after
+# the output budget. Neither sign-off mode has that path, since func holds test_mode
+# at 0 and shift runs at 10 ns, so setup from the reset pins to the outputs is dropped
+# too (top-r15: -170.0 ps to cfg_rsp_valid after the tree, and hold repair, held back
+# by it, left -77.7 ps at FF into the fabric synchronizer's first stage).
+set_false_path -setup -from [get_ports {rst_n cfg_rst_n}] -to [all_outputs]
+
+# Reset pins as synchronous inputs
 foreach {port clock} {rst_n clk cfg_rst_n cfg_clk} {
   unset_path_exceptions -hold -from [get_ports $port]
   unset_input_delay -min -clock $clock [get_ports $port]
