@@ -62,8 +62,9 @@ utl::info FLW 142 "ECO: $swapped cells moved to SLVT"
 # cell gives, but a broadcast pin driven across the spine arrives much slower, and
 # the block's first cells slow with it. Flat timing found such paths up to 36 ps worse
 # than the top did (top-r12: -29.9 ps at the slow corner into tile 0's
-# config_change_reg, +5.8 ps at the top), so paths into a block's inputs keep a wider
-# margin.
+# config_change_reg, +5.8 ps at the top), and 58.6 ps worse at 314.7 ps of slew on
+# the pin (top-r16: -9.4 ps flat, +49.2 ps at the top), so paths into a block's
+# inputs keep a wider margin.
 set block_cells {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { [$inst getMaster] getName } else continue
@@ -72,7 +73,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
 }
 if {[llength $block_cells] > 0} {
   set block_inputs [get_pins -of_objects $block_cells -filter "direction == input"]
-  set block_margin 45                  ;# ps
+  set block_margin 75                  ;# ps
   set block_swaps 0
   for {set round 1} {$round <= 20} {incr round} {
     set path_ends [find_timing_paths -path_delay max -to $block_inputs -group_path_count 500 -endpoint_path_count 1 \

@@ -53,6 +53,12 @@ set window 15                           ;# ps, at the slow corner
 set delay_buffer BUFx2_ASAP7_75t_SL
 set buffer_step 20                      ;# ps, a little over one buffer's delay
 
+# Each new delay buffer drives the leaf's registers. A BUFx2 driving 14 trace
+# registers gave 60.5 ps of clock slew at TT against the 60 ps limit (top-r16), so a
+# leaf of more than eight registers gets a BUFx4.
+set strong_delay_buffer BUFx4_ASAP7_75t_SL
+set strong_buffer_loads 8
+
 proc mid_arrival {pin} {
   foreach side {min max} {
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
@@ -109,9 +115,10 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     # One buffer for each step of the gap, which the next round corrects.
     set name [$net getName]
+    set cell [expr {[llength $arrivals] > $strong_buffer_loads ? $strong_delay_buffer : $delay_buffer}]
     for {set count [expr {max(1, int(($target - $latest) / $buffer_step))}]} {$count > 0} {incr count -1} {
       set buffer clock_balance$balance_buffers
-      insert_buffer -net $name -buffer_cell $delay_buffer -buffer_name $buffer -net_name ${buffer}_net
+      insert_buffer -net $name -buffer_cell $cell -buffer_name $buffer -net_name ${buffer}_net
       foreach term [[odb::dbBlock_findNet [ord::get_db_block] $name] getITerms] {
         set inst [$term getInst]
         if {[string match $buffer* [$inst getName]]} {
