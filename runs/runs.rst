@@ -396,3 +396,43 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router, pass 4)
      - not read
      - top-r12.rst
+   * - tile-r15
+     - tr_tile
+     - GDS and sign-off from an empty build folder in top-r15 and again in top-r16: SIGNOFF PASS (27 passed)
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF)
+     - 0 (global routing)
+     - 0 (router); DRC passed
+     - 3,629.2 um2 of cells
+     - top-r15.rst
+   * - top-r15
+     - oncilla_tr
+     - from a clean checkout of 1fdc595 with the flow's ``test_mode`` free: the tree stage left -166.9 ps of setup from ``cfg_rst_n`` to ``cfg_rsp_valid`` within its 1 ns maximum delay and -78.0 ps of hold into the fabric synchronizer's first stage; stopped in detailed routing
+     - -166.9 (flow, tree stage, from ``cfg_rst_n``)
+     - -321.9 (flow, tree stage)
+     - -78.0 (flow, tree stage, FF)
+     - not read
+     - not routed
+     - 17,244 top cells after the tree
+     - top-r15.rst
+   * - top-r16
+     - oncilla_tr
+     - GDS and sign-off from a clean checkout of 20eed07: SIGNOFF FAIL (``clocks``: 60.531 ps of clock slew at TT on 14 trace registers against 60 ps; ``slack`` only on the pending row it made obsolete, as shift hold met); flat setup -9.4 ps at the slow corner into tile 0's ``config_change_reg``
+     - +9.6 (sign-off); flat -9.4
+     - 0.0 (sign-off); flat -9.4
+     - +6.5 func and shift (sign-off, FF); flat +21.1 (slow); 651 hold cells
+     - 0 (global routing)
+     - 0 (router, pass 6); DRC passed
+     - 17,217 top cells, 2,637.4 um2
+     - top-r15.rst
+   * - top-r17
+     - oncilla_tr
+     - top-r16's clone brought to 9be13df, rerun from the top's tree stage (BUFx4 balance buffers on leaves of more than eight registers, 75 ps ECO margin into the tiles), to GDS and sign-off: SIGNOFF PASS at both levels, project checks passed
+     - +30.5 (sign-off); flat +8.6
+     - 0.0
+     - +6.3 func and shift (sign-off, FF); flat +21.4 (slow), +3.8 (fast); 706 hold cells
+     - 0 (global routing)
+     - 0 (router, pass 4); DRC passed
+     - 17,266 top cells, 2,648.2 um2
+     - top-r15.rst

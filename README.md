@@ -4,7 +4,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 ![The routed top with its sixteen tiles, release 1.0 (run top-r6)](runs/oncilla_tr-r6-eco.png)
 
-**Release 1.1 is in progress and not signed off.** It takes back the hold cells that release 1.0's top put on the equalizer bus and on its own scan paths, at their cause (design review DR-19, records `runs/top-r9.rst`, `runs/top-c3.rst`, `runs/top-r10.rst` and `runs/top-r11.rst`). The top's registers are now clocked with the tiles' registers: the seventeenth leaf of the clock tree has a tile's full path from the root, its local trees are SLVT like the tiles', and balancing pads them to the tiles' mean arrival. The top's scan chains keep each clock gate's flops together, each equalizer bit's port buffer is an HB3 delay cell, and the tile's timing view for the flow no longer counts its inputs' driving cell into its arcs. In top-r12 the top holds 661 hold cells against 7,539 in release 1.0, and the block 21,861 against 28,739. The top has 17,232 cells against release 1.0's 23,923 and the estimate of about 15,000. Since top-r11, repair splits every top net of more than 40 loads, which cleared the slew fault, and hold repair keeps 15 ps on the tiles' scan inputs, which cleared the flat hold miss (record `runs/top-r12.rst`). The ECO stage keeps 45 ps of setup on paths into the tiles, since the tile's timing model does not see a slow input edge. On top-r12's routing that took flat setup at the slow corner from -29.9 ps to +4.6 ps (top-r13). One fault remains, listed in `signoff/pending`. Hold in shift at FF misses by 0.2 ps from `rst_n` to the reset register, on a path that the flow did not time. The flow now leaves `test_mode` free with setup from it dropped, and that flow has not yet been run to the end (top-r14, with setup from `test_mode` still timed, stopped in the ECO stage). Release 1.0.1 below is the signed-off design, and the targets table gives its figures.
+**Release 1.1 passes sign-off but is not yet released.** It takes back the hold cells that release 1.0's top put on the equalizer bus and on its own scan paths, at their cause (design review DR-19, records `runs/top-r9.rst` to `runs/top-r15.rst`). The top's registers are clocked with the tiles' registers: the seventeenth leaf of the clock tree has a tile's full path from the root, its local trees are SLVT like the tiles', and balancing pads them to the tiles' mean arrival. The top's scan chains keep each clock gate's flops together, each equalizer bit's port buffer is an HB3 delay cell, and the tile's timing view for the flow no longer counts its inputs' driving cell into its arcs. The top's flow leaves `test_mode` free, so that hold repair covers each reset pin's synchronizer bypass, and the ECO stage keeps 75 ps of setup on paths into the tiles, since the tile's timing model does not see a slow input edge. In top-r17 (commit `9be13df`, on tile-r15) `make signoff RELEASE=1` gave SIGNOFF PASS at both levels and the project's checks passed. The top holds 706 hold cells against 7,539 in release 1.0, and the block 21,906 against 28,739. The top has 17,266 cells against release 1.0's 23,923 and the estimate of about 15,000. That run reran the top from its tree stage in the build of top-r16, whose synthesis, floorplan and placement had the same inputs, so it was not a build from an empty folder. The hand-off views and the release record of release 1.1 are not done, and `signoff/pending` says so. Release 1.0.1 below is the latest released design, and the targets table gives its figures.
 
 **Release 1.0** was signed off. `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r8 and top-r6), and the project's own checks passed: the scan shift through all 68 chains, the four-state reset run, the SLVT share, flat timing through the hierarchy at the slow and fast corners, and idle against full-load power. The design, flow and sign-off configuration of release 1.0 are commit `d34f6ed`. The release record is `runs/release-1.0.rst`, and `signoff/pending` is empty. What the runs did not judge is listed under Known limits below.
 
@@ -81,10 +81,10 @@ Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole 
 - DRC is judged on windows that sign-off draws: 282 of the top's 1,408 and 36 of the tile's 70 in the release run. Two more draws on top-r6 (`--seed 2` and `--seed 3`) also passed, so at most 846 of the top's windows have been checked, and the draws may overlap. The tile's database is tile-r7's, on which the same two draws passed. The top's other windows have not been checked.
 - ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and traces the tiles only to their pins.
 - The tile's RTL-to-netlist check proves 826 of its 1,127 registers' next states and rests the other 301 on 64 random runs of 20,000 cycles, not on a proof. The top's check is a full proof.
-- Margins are thin: top setup +13.0 ps and tile +8.7 ps at SS; top hold +2.3 ps in shift mode at FF (`rst_n` to the reset register) and +3.8 ps flat through the hierarchy at the fast corner.
+- Margins are thin: in release 1.0, top setup +13.0 ps and tile +8.7 ps at SS, top hold +2.3 ps in shift mode at FF (`rst_n` to the reset register) and +3.8 ps flat through the hierarchy at the fast corner. In top-r17, top hold is +6.3 ps at FF and flat hold +3.8 ps at the fast corner.
 - Power comes from zero-delay activity, so glitch power is left out. The top's IR drop counts each tile at its full-load figure (15.162 mW, set in `signoff/oncilla_tr.toml` from the tile's own run, since sign-off takes no power from a block that has its own bench) and the top's own cells at the average of its workload run.
 - Three mutants survive the benches, within the bars. Tile mutant 2 holds the stage-2 gate's test enable at 1; we expect it to change no output while `scan_en` is 0, by reasoning and simulation, not by proof. Top mutant 5 leaves the trace entries unreset, which the interface specification leaves undefined after a reset. Top mutant 10 delays the fall of the compute side's acknowledge by a cycle in some clock phases, which the specification's access timing leaves free outside the write edge.
-- The timing models give scalar checks, measured at the sign-off driver's slew, and the model check compares each port group's worst slack, not every pin. Flat timing read a broadcast into tile 0, which arrives at 112 ps of slew, 35.7 ps worse than the top did at the slow corner (top-r12), so the ECO stage keeps 45 ps of setup on every path into a tile. `rst_n` and `cfg_rst_n` in func are bounded by a `set_max_delay` that ignores clock latency, which the models cannot carry, and are not compared. The abstract keeps the layer's minimum spacing around the M9 straps, not the wide-metal spacing.
+- The timing models give scalar checks, measured at the sign-off driver's slew, and the model check compares each port group's worst slack, not every pin. Flat timing read a broadcast into tile 0, which arrives at 314.7 ps of slew, 58.6 ps worse than the top did at the slow corner (top-r16), so the ECO stage keeps 75 ps of setup on every path into a tile. The top's repair still lets 884 of the tiles' 5,760 input pins see more than 150 ps of slew, and the margin rests on two measured paths, not on a bound. `rst_n` and `cfg_rst_n` in func are bounded by a `set_max_delay` that ignores clock latency, which the models cannot carry, and are not compared. The abstract keeps the layer's minimum spacing around the M9 straps, not the wide-metal spacing.
 
 ## RTL freeze
 
