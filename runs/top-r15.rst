@@ -56,7 +56,7 @@ top-r17 is ``make signoff RELEASE=1`` in top-r16's clone brought to 9be13df. The
     [INFO FLW-0141] ECO round 1: 1 failing endpoints, 18 cells to SLVT
     [INFO FLW-0146] ECO block input round 1: 24 endpoints under 75 ps, 67 cells to SLVT
 
-Both levels gave SIGNOFF PASS, the tile with 27 checks passed and the top with 29, and the project's checks passed: the SLVT share, the scan shift through all 68 chains, the four-state reset run and flat timing at both corners.
+Both levels gave SIGNOFF PASS, the tile with 27 checks passed and the top with 29, and the project's checks passed: the SLVT share, the scan shift through all 68 chains, the four-state reset run, flat timing at both corners and idle power (5.789 mW against 255.138 mW at full load, 2.3%).
 
 ==================================  ==============  ==============  ==============
 Figure                              top-r13         top-r16         top-r17
