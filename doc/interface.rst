@@ -400,7 +400,7 @@ Lock monitor
 
 The lock monitor counts valid cycles, the cycles in which ``valid9`` is 1, and skips every other cycle. A window is LOCK_WINDOW[15:0] + 1 valid cycles long (1 to 65,536). Each valid cycle adds ``err`` to a running sum and the magnitude of ``err`` to a running magnitude sum, each saturating like ``sat32`` at -2**31 and 2**31-1. A valid cycle is added at the edge after the one that ends it. When the last valid cycle of a window has been added, LOCK_ERROR_SUM and LOCK_ABS_SUM take the running sums including it, LOCK_WINDOWS adds 1 at the same edge, and the running sums and the count start again from 0.
 
-A write of LOCK_WINDOW restarts the window. The running sums and the count are cleared, the valid cycle that ends at E is dropped, and the new window counts the valid cycles that end at E+1 and later. A window that would have ended at the write does not end. LOCK_ERROR_SUM, LOCK_ABS_SUM and LOCK_WINDOWS keep their values.
+A write of LOCK_WINDOW restarts the window. The running sums and the count are cleared, the valid cycle that ends at E is dropped, and the new window counts the valid cycles that end at E+1 and later. A window that the cycle ending at E would have completed does not end, and one that a cycle ending at E-1 completes ends at E as usual. LOCK_ERROR_SUM, LOCK_ABS_SUM and LOCK_WINDOWS keep their values.
 
 Trace
 -----
