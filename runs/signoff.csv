@@ -6,19 +6,19 @@ oncilla_tr,bench_latency_cycles,12
 oncilla_tr,bench_load_end_ns,2170
 oncilla_tr,bench_load_start_ns,251
 oncilla_tr,bench_symbols_per_cycle,128
-oncilla_tr,cell_area_um2,2669.66
+oncilla_tr,cell_area_um2,2648.24
 oncilla_tr,core_area_um2,137262
 oncilla_tr,die_area_um2,137734
 oncilla_tr,excepted_endpoints,308
 oncilla_tr,exceptions,14
-oncilla_tr,hold_slack_ns,0.007391
+oncilla_tr,hold_slack_ns,0.006283
 oncilla_tr,max_delays_ns,1
 oncilla_tr,period_ns,1
-oncilla_tr,power_mw,248.981
-oncilla_tr,setup_slack_ns,0.018379
+oncilla_tr,power_mw,249.033
+oncilla_tr,setup_slack_ns,0.030546
 oncilla_tr,synth_cells,10955
 oncilla_tr,timed_endpoints,23776
-oncilla_tr,wire_length_um,234030
+oncilla_tr,wire_length_um,235947
 tr_tile,bench_cycles,1956
 tr_tile,cell_area_um2,3629.17
 tr_tile,core_area_um2,6261.24
