@@ -107,4 +107,4 @@ Before design work the plan was read against the statement of work, using only t
      - Release 1.0's top put 7,539 hold cells on its own level, 31% of its placed cells: 5,265 HB4 delay cells on ``eq_data`` and 2,045 on the top's scan inputs in the tree stage (run top-r9). The top's registers, the reference of the bus's 0 ps minimum, arrived 39 ps ahead of the tiles' at both corners, so every bus bit paid that gap on top of the tiles' own 1,232 port hold buffers. The seventeenth leaf was two segments shorter than a tile's path, and balancing padded only nets more than 60 ps ahead of the latest top register. The top's scan chains crossed from one gated tree to another at almost every step. The tile's timing model also counted its inputs' driving cell into each hold requirement, so the top read the bus's hold about 1.5 ps better than flat timing at the fast corner.
      - moderate
      - The leaf's chain takes every segment of a tile's path, the top's local trees are SLVT, balancing pads the top's nets to the tiles' mean arrival, and the scan chains keep each clock gate's flops together. Each bus bit's port buffer is an HB3 delay cell kept from repair, which gives the few picoseconds that flat timing needs beyond the tiles' hold buffers. The tile's view for the flow takes its inputs' slews without the driver. The bus's reference and its 0 ps minimum are unchanged.
-     - ``make hold_report`` on the top's tree-stage and final databases, counted by endpoint group (runs top-r9, top-c3, top-r10, top-r11). Flat timing at the fast corner with the bus launched at the block's mean (``make check_flat_timing``, top-r11 on tile-r13): every equalizer bit meets hold; three top scan inputs into tiles 10 and 11 miss by up to 1.3 ps, listed as pending; insertion 480.7 ps and skew 61.3 ps at the slow corner. Release 1.1 record.
+     - ``make hold_report`` on the top's tree-stage and final databases, counted by endpoint group (runs top-r9, top-c3, top-r10, top-r11). Flat timing at the fast corner with the bus launched at the block's mean (``make check_flat_timing``, top-r11 on tile-r13): every equalizer bit meets hold; three top scan inputs into tiles 10 and 11 missed by up to 1.3 ps there, which top-r12 cleared. Release 1.1 (tile-r16 and top-r18, record ``runs/release-1.1.rst``): 706 hold cells at the top and none on ``eq_data``, 21,906 in the block against 28,739, flat hold +3.8 ps at the fast corner, insertion 494.5 ps and skew 76.1 ps at the slow corner.

@@ -4,7 +4,7 @@ Integration notes
 
 ``oncilla_tr`` is the timing-recovery block of the receiver, a hard macro in ASAP7 for a 1.0 GHz compute clock. The adaptive equalizer abuts its south edge and drives 128 symbols of each polarization into it every cycle. The clocking macro by the ADCs takes the 10-bit ``phase_code`` from the middle of its north edge, and the direction in which it must move the sampling instant as the code rises is given in the interface specification, section Phase code. Inside, sixteen copies of the hardened tile ``tr_tile`` stand in one row with the top's logic between tiles 7 and 8, and software reaches the registers over a 32-bit link on the fabric clock (see the oncilla-tr interface).
 
-The figures below come from the signed-off runs and name them. Release 1.0 was built and signed off from a clean checkout as tile-r8 and top-r6 (record ``runs/release-1.0.rst``). For release 1.0.1 the build was made again from a clean checkout (tile-r9 and top-r7), and both final databases came out byte for byte those of tile-r8 and top-r6, so the figures hold for both releases (record ``runs/release-1.0.1.rst``). tile-r8's database is byte for byte that of tile-r7, and top-r6 differs from top-r5 only in some detailed routes, because the grid stage now draws the strap ends that top-r5's ECO stage made. Figures read only from the earlier pair name tile-r7 or top-r5. Flat timing and idle power read both levels' final netlists together and are marked "top-r6 on tile-r8".
+The figures below come from the signed-off runs and name them. Release 1.1 was built and signed off from a clean checkout as tile-r16 and top-r18 (record ``runs/release-1.1.rst``), and its views are those described here. tile-r16's database is byte for byte that of tile-r15, and top-r18's layout equals top-r17's. The RTL, the outline and the pins are those of release 1.0 (tile-r8 and top-r6, record ``runs/release-1.0.rst``), so figures that only those set, and that no release 1.1 run read again, name the release 1.0 runs or the earlier pair tile-r7 and top-r5. Flat timing and idle power read both levels' final netlists together and are marked "top-r18 on tile-r16".
 
 
 Outline and pins
@@ -87,15 +87,15 @@ Routing layers
 The tiles route signals on M2 to M6 and the top on M2 to M7, with M8 and M9 carrying only the top's power grid. Every layer from M1 to M9 therefore carries the block's own wires or grid somewhere over the outline, and the chip must route nothing across the block below the pad layer.
 
 ======  ==========================================  =========================
-Layer   Top, signal wire (top-r5)                   Tile, signal wire (tile-r7)
+Layer   Top, signal wire (top-r18)                  Tile, signal wire (tile-r7)
 ======  ==========================================  =========================
 M1      none (rails and cell pins)                  none
-M2      50.9 mm                                     23.1 mm
-M3      36.8 mm                                     50.4 mm
-M4      79.3 mm, the spine's horizontal runs        8.1 mm
-M5      19.6 mm, pins                               9.3 mm, pins
-M6      35.7 mm, the clock trunk                    1.7 mm, clock pin
-M7      3.4 mm, the clock drops to the tiles        not used
+M2      48.9 mm                                     23.1 mm
+M3      38.0 mm                                     50.4 mm
+M4      81.8 mm, the spine's horizontal runs        8.1 mm
+M5      22.5 mm, pins                               9.3 mm, pins
+M6      41.2 mm, the clock trunk                    1.7 mm, clock pin
+M7      3.5 mm, the clock drops to the tiles        not used
 M8, M9  power only                                  not used
 ======  ==========================================  =========================
 
@@ -112,18 +112,18 @@ Pin          Period, func          Period, shift  Uncertainty (hold, setup)
 ``cfg_clk``  2.5 ns, asynchronous  10 ns          75 ps, 75 ps
 ===========  ====================  =============  =========================
 
-Each clock has its own tree inside the block, from its pin to every register. ``clk`` runs as an H-tree of SLVT buffers along the north spine to each tile's centre clock pin, and the top's registers hang on a leaf matched to a tile's. Flat timing through both levels (``make check_flat_timing``) gives the latest arrival of the rising edge at each register, from the pin driven by a BUFx4, with the sign-off parasitics and 5% derates. Insertion and skew below are those of top-r6 on tile-r8, which equal top-r5 on tile-r7's to 0.1 ps. The earliest and mean arrivals come from top-r5 on tile-r7.
+Each clock has its own tree inside the block, from its pin to every register. ``clk`` runs as an H-tree of SLVT buffers along the north spine to each tile's centre clock pin, and the top's registers hang on a leaf matched to a tile's. Flat timing through both levels (``make check_flat_timing``) gives the latest arrival of the rising edge at each register, from the pin driven by a BUFx4, with the sign-off parasitics and 5% derates. The figures below are those of top-r18 on tile-r16. The mean is over the late arrivals.
 
 ===========  ======  =========  ========  ========  ==================  =======
 Clock        Corner  Registers  Earliest  Mean      Latest (insertion)  Skew
 ===========  ======  =========  ========  ========  ==================  =======
-``clk``      slow    20,852     382.7 ps  436.2 ps  461.1 ps            78.4 ps
-``clk``      fast    20,852     253.2 ps  295.9 ps  313.6 ps            60.4 ps
-``cfg_clk``  slow    153        73.5 ps   76.4 ps   80.5 ps             7.0 ps
-``cfg_clk``  fast    153        42.8 ps   45.2 ps   48.5 ps             5.6 ps
+``clk``      slow    20,852     418.4 ps  439.3 ps  494.5 ps            76.1 ps
+``clk``      fast    20,852     283.6 ps  298.8 ps  346.1 ps            62.6 ps
+``cfg_clk``  slow    153        61.9 ps   65.6 ps   69.2 ps             7.3 ps
+``cfg_clk``  fast    153        38.8 ps   42.3 ps   45.7 ps             6.8 ps
 ===========  ======  =========  ========  ========  ==================  =======
 
-The limits are 595 ps of insertion and 100 ps of skew at the slow corner. The chip's trees end at the ``clk`` and ``cfg_clk`` pins (x = 436.764 and 436.620 um on the north edge) and treat the block as one sink with the latency above, since the block balances its own registers. The port budgets below count from the mean arrival at the block's registers, taking each register midway between its early and late arrival. On the same flat timing that mean is 405.9 ps at the slow corner and 275.4 ps at the fast one for ``clk``. The top's own sign-off, which times the tiles from their Liberty models, put it at 378.0 ps at the slow corner (top-r5).
+The limits are 595 ps of insertion and 100 ps of skew at the slow corner. The chip's trees end at the ``clk`` and ``cfg_clk`` pins (x = 436.764 and 436.620 um on the north edge) and treat the block as one sink with the latency above, since the block balances its own registers. The port budgets below count from the mean arrival at the block's registers, taking each register midway between its early and late arrival. On the same flat timing that mean is 408.8 ps at the slow corner and 278.0 ps at the fast one for ``clk``. The top's own sign-off, which times the tiles from their Liberty models, put it at 429.3 ps at the slow corner (top-r18).
 
 
 Port budgets
@@ -186,7 +186,7 @@ The budgets are those of ``constraints/oncilla_tr/func.sdc`` and ``shift.sdc``. 
      - 0, 3.0 ns
      - 0, 3.0 ns
 
-``scan_en`` and ``test_mode`` are held at 0 in func and at 1 in shift. Paths between the two clocks are bounded by ``set_max_delay`` of 1.0 ns without a hold check, since each ends on a synchronizer or a held register. Every budget passed at sign-off in both modes at the slow and fast corners (top-r5, and top-r6 at release).
+``scan_en`` and ``test_mode`` are held at 0 in func and at 1 in shift. Paths between the two clocks are bounded by ``set_max_delay`` of 1.0 ns without a hold check, since each ends on a synchronizer or a held register. Every budget passed at sign-off in both modes at the slow and fast corners (top-r18, release 1.1).
 
 
 Power
@@ -272,15 +272,15 @@ The limit is 3% of the supply per rail for the block's two levels together, sinc
 =====  ====  ===============  ======  ==================================================  =======
 Level  Rail  Drop             Budget  Worst point (um)                                    Run
 =====  ====  ===============  ======  ==================================================  =======
-top    VSS   1.300%, 9.10 mV  2%      clock trunk buffer in the spine (366.3, 139.1)      top-r6
-top    VDD   0.792%, 5.54 mV  2%      clock leaf buffer in the spine (480.8, 139.3)       top-r6
-tile   VSS   0.436%, 3.05 mV  1%      input-stage clock leaf (40.2, 2.4 in the tile)      tile-r8
-tile   VDD   0.372%, 2.60 mV  1%      the same leaf (40.2, 2.2 in the tile)               tile-r8
+top    VSS   1.531%, 10.7 mV  2%      clock trunk buffer in the spine (366.3, 139.1)      top-r18
+top    VDD   0.998%, 6.99 mV  2%      clock buffer of the top's registers (544.4, 139.9)  top-r18
+tile   VSS   0.436%, 3.05 mV  1%      input-stage clock leaf (40.2, 2.4 in the tile)      tile-r16
+tile   VDD   0.372%, 2.60 mV  1%      the same leaf (40.2, 2.2 in the tile)               tile-r16
 =====  ====  ===============  ======  ==================================================  =======
 
-Adding each level's worst point, which is pessimistic because the two worst points lie in different places, gives 1.74% on VSS and 1.16% on VDD. By the split the chip keeps none of the 3%, and the measured figures leave 1.26 and 1.84 points of it unused. The top's share counts from ideal supplies at the M9 pins, so the chip's own drop down to those pins comes on top of the block's.
+Adding each level's worst point, which is pessimistic because the two worst points lie in different places, gives 1.97% on VSS and 1.37% on VDD. By the split the chip keeps none of the 3%, and the measured figures leave 1.03 and 1.63 points of it unused. The top's share counts from ideal supplies at the M9 pins, so the chip's own drop down to those pins comes on top of the block's.
 
-The top's worst drop lies among its own cells in the spine, which are fed through the minimum-width M5 straps, and hardly depends on the tiles' current. With the tiles at the 7.343 mW that the top's workload gave them in top-r5, the top's drop was 1.287% on VSS. With 15.162 mW a tile on the same layout it was 1.300% (record ``runs/top-ir1.rst``).
+The top's worst drop lies among its own cells in the spine, which are fed through the minimum-width M5 straps, and hardly depends on the tiles' current. With the tiles at the 7.343 mW that the top's workload gave them in top-r5, the top's drop was 1.287% on VSS. With 15.162 mW a tile on the same layout it was 1.300% (record ``runs/top-ir1.rst``). Release 1.1's top drops 1.531% on VSS at the same trunk buffer.
 
 Power figures
 -------------
@@ -296,25 +296,25 @@ All figures are at the typical corner, from activity of the testbench's workload
      - Activity
      - Run
    * - full load
-     - 256.1 mW
+     - 255.1 mW
      - load window of ``test=workload``, 251 to 2,170 ns, a block in every cycle
-     - top-r6 on tile-r8, final netlists with typical parasitics (``checks/idle_power.sh``)
+     - top-r18 on tile-r16, final netlists with typical parasitics (``checks/idle_power.sh``)
    * - idle
-     - 5.357 mW, 2.1% of full load (clock tree 3.15 mW, leakage 1.73 mW in top-r5 on tile-r7)
+     - 5.789 mW, 2.3% of full load (clock network 3.42 mW, leakage 1.76 mW)
      - idle window of the same run, 3,668 to 4,068 ns (see Idle and loop hold)
      - the same
    * - one tile, full load
      - 15.16 mW
      - the tile bench's ``test=workload``, 1,920 blocks back to back
-     - tile-r8 sign-off
+     - tile-r16 sign-off
    * - the top's own cells
-     - 6.7 mW
+     - 6.4 mW
      - all 4,084 ns of ``test=workload``
-     - top-r6 sign-off
+     - top-r18 sign-off
    * - sign-off figure of the block
-     - 249.3 mW, the top's own cells and sixteen tiles at full load
+     - 249.0 mW, the top's own cells and sixteen tiles at full load
      - as the two rows above
-     - top-r6 sign-off
+     - top-r18 sign-off
    * - whole workload run
      - 124.2 mW, of which the sixteen tiles 117.5 mW
      - all 4,084 ns of ``test=workload``, the tiles simulated inside the top
@@ -371,17 +371,17 @@ Together, the resets act on the link as the fabric reset and on the registers as
 Test
 ====
 
-Every flop is on one of 68 scan chains, stitched in layout, and no chain mixes the two clocks. In RTL simulation ``scan_out`` is 0, so test patterns must come from the final netlist. The lengths are read from the shift simulation of the final databases (``checks/scan_shift.sh``, tile-r8 and top-r6, SCAN PASS over 21,005 flops, the same lengths as in tile-r7 and top-r5).
+Every flop is on one of 68 scan chains, stitched in layout, and no chain mixes the two clocks. In RTL simulation ``scan_out`` is 0, so test patterns must come from the final netlist. The lengths are read from the shift simulation of the final databases (``checks/scan_shift.sh``, tile-r16 and top-r18, SCAN PASS over 21,005 flops).
 
 ==========  =====================  ===========  ==================
 Chains      Owner                  Clock        Length (flops)
 ==========  =====================  ===========  ==================
 4t to 4t+3  tile t, chains 0 to 3  ``clk``      282, 282, 282, 281
-64, 65, 66  top, compute domain    ``clk``      940, 941, 939
+64, 65, 66  top, compute domain    ``clk``      940, 940, 940
 67          top, fabric domain     ``cfg_clk``  153
 ==========  =====================  ===========  ==================
 
-Shift runs at 100 MHz in both domains, the sign-off mode ``shift`` (10 ns, ``scan_en`` and ``test_mode`` at 1). The longest chain takes 941 shift cycles, 9.41 us a load. ``scan_en`` drives the test enable of every clock gate, 229 of them (8 in each tile and 101 in the top), so shift clocks every gated register. ``test_mode`` bypasses both reset synchronizers and the compute reset's stretch, so each reset acts straight from its pin as a synchronous input of its own clock.
+Shift runs at 100 MHz in both domains, the sign-off mode ``shift`` (10 ns, ``scan_en`` and ``test_mode`` at 1). The longest chain takes 940 shift cycles, 9.40 us a load. ``scan_en`` drives the test enable of every clock gate, 229 of them (8 in each tile and 101 in the top), so shift clocks every gated register. ``test_mode`` bypasses both reset synchronizers and the compute reset's stretch, so each reset acts straight from its pin as a synchronous input of its own clock.
 
 Sign-off times only the func and shift modes. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of its own, and sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0. The chains themselves are checked by the shift simulation alone, and the project makes no test patterns.
 
@@ -477,7 +477,7 @@ In the tile's abstract the clock pin at the tile's centre on M6 is open on M6 an
 View checks
 -----------
 
-``make handoff`` runs three checks on each level's folder after the views are built, and ``make view_checks_damaged`` runs each once on damaged copies, where it must fail. The results below are from the release 1.0.1 run (record ``runs/release-1.0.1.rst``).
+``make handoff`` runs three checks on each level's folder after the views are built, and ``make view_checks_damaged`` runs each once on damaged copies, where it must fail. The results below are from the release 1.1 run (record ``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +491,7 @@ View checks
      - PASS at both levels: 17 signal ports (4,317 bits) at the top, 16 (384) in the tile. Fails on a copy with a pin dropped from the LEF and on one with a pin renamed in a Liberty view
    * - timing models (``checks/timing_models.sh``)
      - in a chip-level shell that instantiates the block by its models alone, with the same port budgets moved as above, the worst setup and hold slack of each port group at each mode and corner, against the same port paths timed on the netlist with sign-off's parasitics; tolerance 5 ps, fixed before the first comparison
-     - PASS at both levels: every compared group within 1.42 ps (table below). Fails on a copy of a model with ``eq_valid``'s setup arc removed and on one with a clock-to-output arc 20 ps late
+     - PASS at both levels: every compared group within 1.41 ps (table below). Fails on a copy of a model with ``eq_valid``'s setup arc removed and on one with a clock-to-output arc 20 ps late
    * - abstract (``checks/abstract.py``)
      - the abstract read back with the netlist: one pin a port, every signal pin reachable from outside the outline on its layer (the tile's clock pin from above), and every layer used obstructed over the outline apart from the pins' openings and the supply pins
      - PASS at both levels. Top: M1 to M4 and M6 to M8 100% obstructed, M5 99.90%, M9 84.47%. Tile: M1 to M4 100%, M5 99.91%, M6 86.70%. Fails on a copy with a signal pin buried under an obstruction
@@ -510,8 +510,8 @@ What the checks leave open: the port check does not read the SPEF's port section
 Known limits
 ============
 
-* DRC is judged on windows that sign-off draws. At release it ran the deck on 282 of the top's 1,408 windows and 36 of the tile's 70. Two more draws on the top (``--seed 2`` and ``--seed 3``, top-r6) and on the tile (tile-r7, the same database as tile-r8) also passed, and the draws may overlap, so at most 846 of the top's windows have been checked.
+* DRC is judged on windows that sign-off draws. In the release 1.1 run it ran the deck on 282 of the top's 1,408 windows and 36 of the tile's 70. No other draw was run on release 1.1's top. Two more draws passed on release 1.0's top (``--seed 2`` and ``--seed 3``, top-r6) and tile (tile-r7).
 * ASAP7 has no device-level LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and it traces the tiles only to their pins.
 * The tile's RTL-to-netlist check rests 301 of its 3,401 compare points on 64 random runs of 20,000 cycles without a difference, not on a proof (tile-r7 and tile-r8). The top's is a full proof, and both levels' final netlists are proved equal to their synthesized ones.
-* Margins are thin. Setup is +8.7 ps in the tile (tile-r8), +13.0 ps in the top (top-r6) and +8.6 ps flat. Hold at the fast corner is +5.0 ps in the tile, +8.1 ps in the top in func and +2.3 ps in shift (``rst_n`` to ``reset_reg``), and +3.8 ps flat (a scan input in tile 4).
+* Margins are thin. Setup is +8.7 ps in the tile, +30.5 ps in the top and +8.6 ps flat (tile-r16, top-r18). Hold at the fast corner is +5.0 ps in the tile, +6.3 ps in the top in both modes (a scan path between two configuration registers), and +3.8 ps flat.
 * Power comes from activity without cell delays, so glitch power is left out. The top's IR analysis counts its own cells at the average of its workload run, not at full load, and each tile at a figure set in the top's sign-off configuration from the tile's own run (see Static IR drop).

@@ -436,3 +436,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router, pass 4); DRC passed
      - 17,266 top cells, 2,648.2 um2
      - top-r15.rst
+   * - tile-r16
+     - tr_tile
+     - GDS and sign-off in the release 1.1 run, ``make signoff RELEASE=1`` from a clean checkout of 391659e with an empty build folder: SIGNOFF PASS (27 passed); database and views byte for byte those of tile-r15
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,325 hold cells
+     - 0 (global routing)
+     - 0 (router, pass 6); DRC passed
+     - 3,629.2 um2 of cells
+     - release-1.1.rst
+   * - top-r18
+     - oncilla_tr
+     - GDS and sign-off in the release 1.1 run on tile-r16: SIGNOFF PASS (29 passed), project checks passed, hand-off views and their checks passed; layout as written to DEF equal to top-r17's
+     - +30.5 (sign-off); flat +8.6
+     - 0.0
+     - +6.3 func and shift (sign-off, FF); flat +21.4 (slow), +3.8 (fast); 706 hold cells
+     - 0 (global routing)
+     - 0 (router, pass 4); DRC passed
+     - 17,266 top cells, 2,648.2 um2
+     - release-1.1.rst
