@@ -43,7 +43,8 @@
       "+test=saturation",
       "+test=coefficients",
       "+test=trace_lock",
-      "+test=config_traffic"
+      "+test=config_traffic",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,7 +38,7 @@ Function at release, by the designs' own benches alone: tile mutants 29 of 30 an
 | `doc/` | specification (`plan.rst`), interface specification, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact NumPy model and the generators of `tests/cases/` |
-| `tb/` | self-checking testbench of the top (eleven runs) and the tile's own bench (four runs), each checked against the model in every cycle |
+| `tb/` | self-checking testbench of the top (twelve runs) and the tile's own bench (four runs), each checked against the model in every cycle |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the level settings and the hand-off views |
 | `checks/` | the project's own checks of what sign-off does not measure |
