@@ -82,6 +82,7 @@ Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole 
 - Margins are thin: in release 1.1, tile setup +8.7 ps at SS and hold +5.0 ps at FF, top hold +6.3 ps at FF in both modes (a scan path between two configuration registers on different balance buffers), flat setup +8.6 ps at SS and flat hold +3.8 ps at FF through the hierarchy.
 - Power comes from zero-delay activity, so glitch power is left out. The top's IR drop counts each tile at its full-load figure (15.162 mW, set in `signoff/oncilla_tr.toml` from the tile's own run, since sign-off takes no power from a block that has its own bench) and the top's own cells at the average of its workload run.
 - Three mutants survive the benches, within the bars. Tile mutant 2 holds the stage-2 gate's test enable at 1; we expect it to change no output while `scan_en` is 0, by reasoning and simulation, not by proof. Top mutant 5 leaves the trace entries unreset, which the interface specification leaves undefined after a reset. Top mutant 10 delays the fall of the compute side's acknowledge by a cycle in some clock phases, which the specification's access timing leaves free outside the write edge.
+- The top bench's `test=scan` run reads all 68 `scan_out` bits, which must stay 0 in RTL. In a netlist it accepts instead a chain whose output follows its input at a fixed lag of up to 1,436 compute edges (536 fabric edges), and it leaves each chain's length to the shift simulation (`checks/scan_shift.sh`). After the shift the run checks no function. The tile's own bench does not read `scan_out`, so a tile whose `scan_out` is not 0 in RTL fails the top's bench but not the tile's sign-off.
 - The timing models give scalar checks, measured at the sign-off driver's slew, and the model check compares each port group's worst slack, not every pin. Flat timing read a broadcast into tile 0, which arrives at 314.7 ps of slew, 58.6 ps worse than the top did at the slow corner (top-r16), so the ECO stage keeps 75 ps of setup on every path into a tile. The top's repair still lets 884 of the tiles' 5,760 input pins see more than 150 ps of slew (top-r17, the layout of release 1.1), most of them on the configuration broadcast, and the margin rests on two measured paths, not on a bound. Only flat timing judges those pins. `rst_n` and `cfg_rst_n` in func are bounded by a `set_max_delay` that ignores clock latency, which the models cannot carry, and are not compared. The abstract keeps the layer's minimum spacing around the M9 straps, not the wide-metal spacing.
 
 ## RTL freeze
