@@ -456,3 +456,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 5% derate
      - 0 (router, pass 4); DRC passed
      - 17,266 top cells, 2,648.2 um2
      - release-1.1.rst
+   * - tile-r17
+     - tr_tile
+     - GDS and sign-off in ``make signoff RELEASE=1`` from a clean checkout of 69ecd2c, which adds the top bench's ``test=scan``: SIGNOFF PASS (27 passed), figures equal to tile-r16's
+     - +8.7 (sign-off)
+     - 0.0
+     - +5.0 (sign-off, FF); 1,325 hold cells
+     - 0 (global routing)
+     - 0 (router); DRC passed
+     - 3,629.2 um2 of cells
+     - top-r19.rst
+   * - top-r19
+     - oncilla_tr
+     - GDS and sign-off in the same run on tile-r17: SIGNOFF PASS (29 passed), ``test=scan`` passed on both netlists, project checks passed
+     - +30.5 (sign-off); flat +8.6
+     - 0.0
+     - +6.3 func and shift (sign-off, FF); flat +21.4 (slow), +3.8 (fast); 706 hold cells
+     - 0 (global routing)
+     - 0 (router, pass 4); DRC passed
+     - 17,266 top cells, 2,648.2 um2
+     - top-r19.rst

@@ -6,6 +6,8 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 **Release 1.1** is signed off, commit `391659e`. `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r16 and top-r18), the project's own checks passed, and `make handoff` wrote the views, whose checks pass and fail on damaged copies (record `runs/release-1.1.rst`). `signoff/pending` is empty. Release 1.1 takes back the hold cells that release 1.0's top put on the equalizer bus and on its own scan paths, at their cause (design review DR-19, records `runs/top-r9.rst` to `runs/top-r15.rst`). The top's registers are clocked with the tiles' registers: the seventeenth leaf of the clock tree has a tile's full path from the root, its local trees are SLVT like the tiles', and balancing pads them to the tiles' mean arrival. Each equalizer bit's port buffer is an HB3 delay cell, the top's scan chains keep each clock gate's flops together, and the tile's timing view for the flow no longer counts its inputs' driving cell into its arcs. The top's flow leaves `test_mode` free, so that hold repair covers each reset pin's synchronizer bypass, and the ECO stage keeps 75 ps of setup on paths into the tiles. The top holds 706 hold cells against 7,539 in release 1.0, and the block 21,906 against 28,739. The top has 17,266 cells against release 1.0's 23,923 and the estimate of about 15,000. The RTL is that of release 1.0.
 
+Commit `69ecd2c` adds the top bench's `test=scan` run, which reads every `scan_out` bit. `make signoff RELEASE=1` on a clean checkout of it again gave SIGNOFF PASS at both levels with release 1.1's figures (tile-r17 and top-r19, record `runs/top-r19.rst`).
+
 **Release 1.0** was signed off from a clean checkout (tile-r8 and top-r6, commit `d34f6ed`, record `runs/release-1.0.rst`), and **release 1.0.1** reissued its hand-off views as one pair of Liberty libraries (late and early arcs) for each mode and corner and a covering abstract, with the same layout (commit `28e45a6`, record `runs/release-1.0.1.rst`).
 
 ## Targets and results
