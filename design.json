@@ -43,8 +43,7 @@
       "+test=saturation",
       "+test=coefficients",
       "+test=trace_lock",
-      "+test=config_traffic",
-      "+test=scan"
+      "+test=config_traffic"
     ]
   },
   "spec": "doc/plan.rst",

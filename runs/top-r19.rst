@@ -45,4 +45,10 @@ top hold cells        706              706
 tile hold cells       1,325            1,325
 ====================  ===============  ===============
 
+The main bench is held fixed by the specification, so after this run its ``test=scan`` was taken out again and the same check became the top's scan-port bench, ``tests/oncilla_tr_scan_tb.sv``, an extra bench in the top's sign-off configuration with two seeds. It drives traffic instead of the main bench's cases and checks no model. Sign-off's gatesim runs only the main bench, so the netlist case above was seen in this run alone. The scan-port bench was run by ``signoff run signoff/oncilla_tr.toml --only design,bench,coverage,mutants,gatesim`` on this run's build. It passed in the mutant check's run without a mutant, and the same RTL copies as above gave the same verdicts in Verilator::
+
+    1898.000 ns: 0 scan chains stitched, 68 with scan_out 0 in every cycle
+    BENCH PASS
+    PASS  mutants      2 of 2 items passed, 301 s
+
 Not run: ``make handoff``, since the layouts and views did not change, and no DRC draw beyond sign-off's. The tile's own bench still does not read ``scan_out``.

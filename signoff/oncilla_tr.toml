@@ -31,6 +31,13 @@ lib = { slow = "$views/tr_tile_slow.lib", typical = "$views/tr_tile_typical.lib"
 [power]
 macro_mw.tr_tile = 15.162
 
+# The main bench never reads scan_out. This one checks that every bit stays 0 in RTL,
+# and in a netlist accepts a stitched chain whose output follows its input.
+[[extra_bench]]
+top = "oncilla_tr_scan_tb"
+files = ["tests/oncilla_tr_scan_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]

@@ -40,12 +40,8 @@ module oncilla_tr_tb;
   logic [31:0]   cfg_rsp_data;
   logic          scan_en       = 1'b0;
   logic          test_mode     = 1'b0;
-  logic [66:0]   compute_scan_in = '0;  // chains on clk
-  logic          fabric_scan_in  = 1'b0; // chain 67, on cfg_clk
-  logic [67:0]   scan_in;
+  logic [67:0]   scan_in       = '0;
   logic [67:0]   scan_out;
-
-  assign scan_in = {fabric_scan_in, compute_scan_in};
 
   oncilla_tr dut (
     .clk          (clk),
@@ -1907,113 +1903,6 @@ module oncilla_tr_tb;
     run_case("config_traffic", 1'b0);
   endtask
 
-  // SCAN PORTS
-  // Every scan_out bit must stay 0 in RTL. In a netlist the top's chains are stitched while the
-  // tiles still run from RTL, so there a chain passes instead when its output follows its input.
-  localparam int SHIFT_EDGES    = 1500;
-  localparam int FABRIC_SAMPLES = 600;
-  localparam int COMPARED       = 64;    // fewest samples that must follow a chain
-
-  logic        scan_watch = 1'b0;
-  logic        scan_shift = 1'b0;
-  logic [66:0] compute_seen = '0;        // bits seen at 1 while watched
-  logic        fabric_seen  = 1'b0;
-  logic [66:0] compute_pattern  [SHIFT_EDGES];
-  logic [66:0] compute_observed [SHIFT_EDGES];
-  logic        fabric_pattern   [FABRIC_SAMPLES];
-  logic        fabric_observed  [FABRIC_SAMPLES];
-  int          compute_samples = 0;
-  int          fabric_samples  = 0;
-
-  always @(posedge clk) begin : compute_scan
-    if (scan_watch)
-      compute_seen |= scan_out[66:0];
-    if (scan_shift && compute_samples < SHIFT_EDGES) begin
-      compute_pattern[compute_samples]  = compute_scan_in;
-      compute_observed[compute_samples] = scan_out[66:0];
-      compute_samples++;
-    end
-  end
-
-  // scan_in changes between edges, away from the netlist's derived clocks
-  always @(negedge clk)
-    if (scan_watch)
-      compute_scan_in <= 67'({next_random(), next_random()});
-
-  always @(posedge cfg_clk) begin : fabric_scan
-    if (scan_watch)
-      fabric_seen |= scan_out[67];
-    if (scan_shift && fabric_samples < FABRIC_SAMPLES) begin
-      fabric_pattern[fabric_samples]  = fabric_scan_in;
-      fabric_observed[fabric_samples] = scan_out[67];
-      fabric_samples++;
-    end
-  end
-
-  always @(negedge cfg_clk)
-    if (scan_watch)
-      fabric_scan_in <= next_random() % 2 == 1;
-
-  // Edges from a chain's input to its output, in either polarity, or -1 where it does not follow
-  function automatic int chain_length(int chain);
-    int   samples;
-    logic sample;
-    logic match;
-    samples = chain == 67 ? fabric_samples : compute_samples;
-    for (int lag = 1; lag <= samples - COMPARED; lag++)
-      for (int polarity = 0; polarity < 2; polarity++) begin
-        match = 1'b1;
-        for (int k = lag; k < samples && match; k++) begin
-          sample = chain == 67 ? fabric_pattern[k - lag] : compute_pattern[k - lag][chain];
-          match  = (chain == 67 ? fabric_observed[k] : compute_observed[k][chain]) === (sample ^ polarity[0]);
-        end
-        if (match)
-          return lag;
-      end
-    return -1;
-  endfunction
-
-  task automatic run_scan();
-    int length;
-    int stitched = 0;
-    int quiet = 0;
-    power_on();
-
-    // Function, scan_in random
-    scan_watch = 1'b1;
-    stream_random(5, 3);
-    wait_clk(200);
-    stream_stop();
-    wait_clk(LATENCY + 4);
-
-    // Shift, without the functional checks, since a stitched netlist loads every register from its chain
-    @(negedge clk);
-    reference_on = 1'b0;
-    fabric_on    = 1'b0;
-    scan_shift   = 1'b1;
-    test_mode    = 1'b1;
-    scan_en      = 1'b1;
-    wait_clk(SHIFT_EDGES + 2);
-    scan_en      = 1'b0;
-    test_mode    = 1'b0;
-    scan_watch   = 1'b0;
-    if (fabric_samples < COMPARED + 200)
-      fail($sformatf("only %0d fabric edges in the shift", fabric_samples));
-
-    for (int chain = 0; chain < 68; chain++) begin
-      length = chain_length(chain);
-      if (length > 0) begin
-        stitched++;
-        note($sformatf("scan chain %0d: scan_out follows scan_in %0d edges later", chain, length));
-      end else if (chain == 67 ? fabric_seen : compute_seen[chain]) begin
-        fail($sformatf("scan_out[%0d] was 1 and does not follow scan_in", chain));
-      end else begin
-        quiet++;
-      end
-    end
-    note($sformatf("%0d scan chains stitched, %0d with scan_out 0 in every cycle", stitched, quiet));
-  endtask
-
   // MAIN
   initial begin
     string test_name;
@@ -2033,7 +1922,6 @@ module oncilla_tr_tb;
       "coefficients":  run_coefficients();
       "trace_lock":    run_trace_lock();
       "config_traffic": run_config_traffic();
-      "scan":          run_scan();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
 

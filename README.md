@@ -6,7 +6,7 @@ oncilla-tr is the timing-recovery error detector and loop filter of an 800G cohe
 
 **Release 1.1** is signed off, commit `391659e`. `make signoff RELEASE=1` on a clean checkout with an empty build folder gave SIGNOFF PASS at both levels against the release bars (tile-r16 and top-r18), the project's own checks passed, and `make handoff` wrote the views, whose checks pass and fail on damaged copies (record `runs/release-1.1.rst`). `signoff/pending` is empty. Release 1.1 takes back the hold cells that release 1.0's top put on the equalizer bus and on its own scan paths, at their cause (design review DR-19, records `runs/top-r9.rst` to `runs/top-r15.rst`). The top's registers are clocked with the tiles' registers: the seventeenth leaf of the clock tree has a tile's full path from the root, its local trees are SLVT like the tiles', and balancing pads them to the tiles' mean arrival. Each equalizer bit's port buffer is an HB3 delay cell, the top's scan chains keep each clock gate's flops together, and the tile's timing view for the flow no longer counts its inputs' driving cell into its arcs. The top's flow leaves `test_mode` free, so that hold repair covers each reset pin's synchronizer bypass, and the ECO stage keeps 75 ps of setup on paths into the tiles. The top holds 706 hold cells against 7,539 in release 1.0, and the block 21,906 against 28,739. The top has 17,266 cells against release 1.0's 23,923 and the estimate of about 15,000. The RTL is that of release 1.0.
 
-Commit `69ecd2c` adds the top bench's `test=scan` run, which reads every `scan_out` bit. `make signoff RELEASE=1` on a clean checkout of it again gave SIGNOFF PASS at both levels with release 1.1's figures (tile-r17 and top-r19, record `runs/top-r19.rst`).
+The top's scan-port bench (`tests/oncilla_tr_scan_tb.sv`) reads every `scan_out` bit, which no run of the main bench does. It runs in the top's sign-off as an extra bench, beside the main bench, which the specification holds fixed. The same check, as a run of the main bench at commit `69ecd2c`, passed on RTL and on both netlists in `make signoff RELEASE=1` from a clean checkout, which gave SIGNOFF PASS at both levels with release 1.1's figures (tile-r17 and top-r19, record `runs/top-r19.rst`).
 
 **Release 1.0** was signed off from a clean checkout (tile-r8 and top-r6, commit `d34f6ed`, record `runs/release-1.0.rst`), and **release 1.0.1** reissued its hand-off views as one pair of Liberty libraries (late and early arcs) for each mode and corner and a covering abstract, with the same layout (commit `28e45a6`, record `runs/release-1.0.1.rst`).
 
@@ -40,7 +40,8 @@ Function at release, by the designs' own benches alone: tile mutants 29 of 30 an
 | `doc/` | specification (`plan.rst`), interface specification, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact NumPy model and the generators of `tests/cases/` |
-| `tb/` | self-checking testbench of the top (twelve runs) and the tile's own bench (four runs), each checked against the model in every cycle |
+| `tb/` | self-checking testbench of the top (eleven runs) and the tile's own bench (four runs), each checked against the model in every cycle |
+| `tests/` | the case files, and the top's scan-port bench (`tests/oncilla_tr_scan_tb.sv`), an extra bench of the top's sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the level settings and the hand-off views |
 | `checks/` | the project's own checks of what sign-off does not measure |
@@ -84,7 +85,7 @@ Build results go to `build/`, which is not committed. `BUILD_ROOT` puts a whole 
 - Margins are thin: in release 1.1, tile setup +8.7 ps at SS and hold +5.0 ps at FF, top hold +6.3 ps at FF in both modes (a scan path between two configuration registers on different balance buffers), flat setup +8.6 ps at SS and flat hold +3.8 ps at FF through the hierarchy.
 - Power comes from zero-delay activity, so glitch power is left out. The top's IR drop counts each tile at its full-load figure (15.162 mW, set in `signoff/oncilla_tr.toml` from the tile's own run, since sign-off takes no power from a block that has its own bench) and the top's own cells at the average of its workload run.
 - Three mutants survive the benches, within the bars. Tile mutant 2 holds the stage-2 gate's test enable at 1; we expect it to change no output while `scan_en` is 0, by reasoning and simulation, not by proof. Top mutant 5 leaves the trace entries unreset, which the interface specification leaves undefined after a reset. Top mutant 10 delays the fall of the compute side's acknowledge by a cycle in some clock phases, which the specification's access timing leaves free outside the write edge.
-- The top bench's `test=scan` run reads all 68 `scan_out` bits, which must stay 0 in RTL. In a netlist it accepts instead a chain whose output follows its input at a fixed lag of up to 1,436 compute edges (536 fabric edges), and it leaves each chain's length to the shift simulation (`checks/scan_shift.sh`). After the shift the run checks no function. The tile's own bench does not read `scan_out`, so a tile whose `scan_out` is not 0 in RTL fails the top's bench but not the tile's sign-off.
+- The scan-port bench reads all 68 `scan_out` bits, which must stay 0 in RTL. In a netlist it accepts instead a chain whose output follows its input at a fixed lag of up to 1,436 compute edges (536 fabric edges), and it leaves each chain's length to the shift simulation (`checks/scan_shift.sh`). After the shift it checks no function. Sign-off runs it on RTL only, in its coverage and mutant checks, and not at a release, where only the main bench counts. Its netlist case was seen only in top-r19, where the same check ran as a run of the main bench. The tile's own bench does not read `scan_out`, so a tile whose `scan_out` is not 0 in RTL fails the top's scan-port bench but not the tile's sign-off.
 - The timing models give scalar checks, measured at the sign-off driver's slew, and the model check compares each port group's worst slack, not every pin. Flat timing read a broadcast into tile 0, which arrives at 314.7 ps of slew, 58.6 ps worse than the top did at the slow corner (top-r16), so the ECO stage keeps 75 ps of setup on every path into a tile. The top's repair still lets 884 of the tiles' 5,760 input pins see more than 150 ps of slew (top-r17, the layout of release 1.1), most of them on the configuration broadcast, and the margin rests on two measured paths, not on a bound. Only flat timing judges those pins. `rst_n` and `cfg_rst_n` in func are bounded by a `set_max_delay` that ignores clock latency, which the models cannot carry, and are not compared. The abstract keeps the layer's minimum spacing around the M9 straps, not the wide-metal spacing.
 
 ## RTL freeze
